@@ -1,0 +1,159 @@
+Saraghrar-SWS design review
+===========================
+
+The plan was reviewed by working concrete cases through it, which found faults
+R1 to R9, and S1 to S6 were found later in the same way. Every fault is fixed
+in the specification, and the last column names the testbench run
+(``+test=NAME``), model or check that covers it, with "planned" where that
+check needs the routed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 33 7 25 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - **R1** Per-bank arbiters split a read's banks between the two full-resolution
+       ports.
+     - ``rd_full0`` reads row 0 at x 8, which moves the priority of banks 1
+       to 3 but not of bank 0. When both ports then want banks 0 to 3, bank 0
+       grants ``rd_full1`` and banks 1 to 3 grant ``rd_full0`` every cycle,
+       and neither read ever issues.
+     - high
+     - One arbiter per bank set grants the whole set in one decision, with
+       one alternating priority bit, and the fill is one of its requesters.
+     - run ``conflict``, and the read-pipeline Murphi model
+   * - **R2** A slot did not record its column, so a port ahead of the others read
+       an old column.
+     - The quarter port, two macroblocks ahead, asks for column 15 in slot 5.
+       The slot still holds column 5, open because the full ports have not
+       released it, and the port reads it.
+     - high
+     - Each slot records its column number, and a read needs its slot to hold
+       column ``base + r`` and to be open at the port's level.
+     - run ``ahead``, and the slot-protocol Murphi model
+   * - **R3** BIST granted cycle by cycle breaks the macro's ``A_BIST_EN`` rule and
+       leaves test data in the window.
+     - A fill write to F0 granted in one cycle and BIST in the next changes
+       ``A_BIST_EN`` next to an operation, which the macro forbids. After the
+       March the banks hold zeros while the slots still read as open.
+     - high
+     - BIST is an exclusive mode entered by drain, idle, switch and idle, and
+       left in reverse, inside a window restart. ``A_CLK`` and
+       ``A_BIST_CLK`` share one gated clock.
+     - run ``bist``, with the RTL assertion on the idle cycles around
+       ``A_BIST_EN``
+   * - **R4** A core reset alone or a column of the wrong length misaligns every
+       later column.
+     - After a core reset at beat 37 the source goes on with beat 38, which
+       the fill takes as row 0, so every later column is spliced from two. A
+       79-beat column leaves a half row unpaired and shifts every later half
+       and quarter column by a row.
+     - high
+     - A column is accepted only with ``fill_tlast`` on its 80th beat. After
+       a core reset or a framing error the fill drops beats until
+       ``fill_tuser``, and the decimators' pairing is cleared.
+     - run ``framing``
+   * - **R5** Valid-gated reconstruction stages hold valid high for ever.
+     - One beat followed by idle cycles. Stage 1's gate closes with valid
+       still 1, and stage 2, enabled by it, reloads the same beat every
+       cycle.
+     - high
+     - The valid bits run on the free-running clock, and only each stage's
+       data bits are gated by its input valid.
+     - run ``recon``
+   * - **R6** A core reset drops reconstruction beats.
+     - The bus has no ready, so beats sent while a core reset clears the
+       valid bits, and during the synchronizer's release, are lost.
+     - medium
+     - The pipeline is on no reset, and its valid bits are known two edges
+       after the clock starts.
+     - run ``recon``
+   * - **R7** ``scan_enable`` and ``scan_phase`` miss their 16 ns budget in test
+       mode.
+     - Group 3 shifts at 30 ns and the capture pulse comes at 40 ns, so
+       ``scan_enable`` has 10 ns to settle. A ``scan_phase`` output that
+       changes every 10 ns has about -6 ns of slack against a 16 ns output
+       delay.
+     - high
+     - ``scan_enable`` is registered on ``test_clk``, every change is
+       followed by a dead frame, and ``scan_frame``, toggled on the group 0
+       clock, replaces ``scan_phase``.
+     - sign-off timing in shift and capture, and the final-netlist
+       shift-capture-shift simulation, both planned with the routed netlist
+   * - **R8** 257 reconstruction pins do not fit on Metal3 at the corridor's
+       height.
+     - Metal3 tracks are 0.48 um apart, so the 110 um corridor holds 229 of
+       the 257 pins on each of the west and east edges.
+     - medium
+     - The pins alternate between Metal3 and Metal5, 129 and 128, in about
+       62 um.
+     - floorplan check in CI (pin sides and layers)
+   * - **R9** SRAM input hold takes most of the hold-buffer budget.
+     - At the slow corner ``A_DIN`` needs 1.05 to 1.22 ns of hold and
+       ``A_ADDR`` 0.85 to 1.38 ns, against about 0.3 ns from a register at
+       the pin. Padding the 816 pins takes about 1,700 delay cells, 6% of the
+       cell area against a 10% limit.
+     - medium
+     - Each macro's clock pin is clocked about 0.8 ns ahead of its bank
+       registers, which the negative setup allows and the read path gains
+       from. ``A_BM`` is tied high.
+     - hold-buffer area script and sign-off hold at both corners, planned
+       with the clock tree
+   * - **S1** A port that finishes a row early loses a release.
+     - The port releases columns that the fill has not delivered yet. With
+       such releases ignored as errors, its base stays a column behind and
+       every later read returns pixels 16 to the left.
+     - high
+     - Releases are counted in order whether or not the column has arrived,
+       and only a release beyond 18 columns ahead of the oldest column is an
+       error.
+     - run ``ahead``
+   * - **S2** A BIST start hangs behind an accepted read.
+     - A read accepted before the start waits for a column that is still
+       loading. The start stops the fill, so the column never opens and the
+       drain never ends.
+     - high
+     - The start answers queued requests with zero data and drops the
+       partial column, and the engine waits only for reads already issued.
+     - run ``bist``
+   * - **S3** Recovery from a framing error returns wrong pixels or hangs the ports.
+     - After a short column the fill waits for ``fill_tuser``, but the slots,
+       bases and queued requests still describe the old row. Reads either wait
+       for columns that never come or read new pixels under old column
+       numbers.
+     - high
+     - A framing error starts a window restart. Every slot is freed, queued
+       requests are answered with zero data, and ``rd_restart`` stays high
+       until the next ``fill_tuser`` beat, which becomes column 0 with every
+       base at 0.
+     - run ``framing``
+   * - **S4** A ``scan_enable`` change in mid-frame leaves the groups with different
+       shift counts.
+     - ``scan_enable`` falls between the pulses of groups 1 and 2, so groups
+       0 and 1 have shifted once more than groups 2 and 3 when the capture
+       comes, and half the chains are offset by one bit.
+     - high
+     - ``scan_enable`` is sampled once a frame at the phase-3 edge and reaches
+       the scan flops and the gates together at the frame boundary.
+     - the clocking test ``tests/clocking_tb.sv``, and the final-netlist
+       shift-capture-shift simulation, planned with the routed netlist
+   * - **S5** A reset of one domain alone can start an unrequested BIST run.
+     - ``start`` is left at 1 after a finished run. A core reset clears the
+       core's copy of it, and the synchronized 1 that follows looks like a
+       new rising edge, so a run starts and empties the window.
+     - medium
+     - The start is a level with an acknowledge. The core takes it only after
+       seeing it low since its reset or its last run, and a ring reset only
+       drives it low.
+     - runs ``core_reset`` and ``ring_reset``
+   * - **S6** The base of a request accepted together with a release is undefined.
+     - An engine offers its last request of a column in the cycle of the
+       release. Nothing says whether it reads the old or the new column, so
+       the engine and the testbench can differ by 16 pixels.
+     - medium
+     - The request uses the old base.
+     - run ``errors``

@@ -1,0 +1,638 @@
+Saraghrar-SWS specification
+===========================
+
+The search-window store holds the reference pixels that the motion search of
+a 1080p30 H.264 encoder reads. Reference columns 16 pixels wide arrive on a
+128-bit AXI4-Stream and are written to SRAM at full resolution and, through
+two decimators, at half and quarter resolution. Four read ports (two at full
+resolution, one at half and one at quarter) return a row of the window at any
+pixel offset. The block also passes the 256-bit reconstruction bus from the
+deblocking filter to the frame-store writer through two register stages, and
+it contains March C- memory BIST and one node of the chip's register ring. It
+is built in IHP SG13G2 for a 133 MHz core clock around 14 SRAM macros.
+
+Ports and registers are specified in the interface description
+("Saraghrar-SWS interface"). This page gives the design behind them, with its
+floorplan and clocking.
+
+Throughput
+----------
+
+At 1080p30 the encoder codes 8,160 macroblocks a frame, or 244,800 a second,
+which leaves 543 core cycles for each. The block is designed for 530 cycles a
+macroblock in steady state with 400 row reads on each port, and for 536
+cycles averaged over a row of 120 macroblocks once the row's preload is
+counted (9 columns of 80 beats, or 6 cycles a macroblock).
+
+The full-resolution reads set this figure. A macroblock needs 800
+full-resolution reads from the two ports and 80 full-resolution writes from
+the fill. There are two full-resolution bank sets, each good for one access a
+cycle, so 440 cycles is the floor. Two ports that stream consecutive rows
+fall into opposite row parities after their first conflict, and each fill
+write costs each port about one cycle, so we expect about 480. The half and
+quarter ports have bank sets of their own and need 440 and 420 accesses a
+macroblock. The testbench's workload run measures both figures.
+
+Window, columns and slots
+-------------------------
+
+The search range is ±64 pixels across and ±32 down, so the window is 9
+columns of 16 pixels (144 pixels) by 80 rows. The store has ten column slots,
+nine for the window and one for the column being loaded, used as a ring. The
+fill puts each new column into the next slot of the ring, and only once that
+slot is free.
+
+Columns are numbered in arrival order with a 5-bit count that runs on across
+macroblock rows and restarts at 0 only after a window restart. Each slot
+records the number of the column it holds and an open bit for each level.
+Each port keeps a base, which is a column number together with the slot that
+holds it or will hold it, and addresses the window relative to that base. A
+read of relative column ``r`` needs slot ``(base slot + r) mod 10`` to hold
+column ``base + r`` and to be open at the port's level. Ports can therefore
+run apart. A port that is ahead of the others waits for its column instead of
+reading the older column still in the slot.
+
+Bank map
+~~~~~~~~
+
+Each level splits a slot into groups of pixels, and each group is one SRAM
+word:
+
+=======  =====  ===============  ==========  ===========================  ============================  =====
+level    group  groups (a slot)  banks       bank of group g, row y       address                       words
+=======  =====  ===============  ==========  ===========================  ============================  =====
+full     8 px   20 (2)           8 x 256x64  ``(g mod 4) + 4*(y mod 2)``  ``(g div 4)*40 + (y div 2)``  200
+half     4 px   20 (2)           4 x 256x32  ``g mod 4``                  ``(g div 4)*40 + y``          200
+quarter  4 px   10 (1)           2 x 256x32  ``g mod 2``                  ``(g div 2)*20 + y``          100
+=======  =====  ===============  ==========  ===========================  ============================  =====
+
+Slot ``s`` holds full and half groups ``2s`` and ``2s+1`` and quarter group
+``s``. A 24-pixel full-resolution read touches four consecutive groups, or
+three when its offset is a multiple of 8. Consecutive groups fall in
+different banks of the same row parity, so a full read needs exactly one bank
+set, the four banks of its row's parity (banks 0 to 3 for even rows and 4 to
+7 for odd rows). An 8-pixel half read touches up to three of the four half
+banks and a 4-pixel quarter read up to both quarter banks. The wrap from the
+last group to group 0 keeps the banks distinct, because 20 is a multiple of 4
+and 10 a multiple of 2.
+
+As an example, take ``rd_full1`` with its base at column 13, which sits in
+slot 3, and a request for ``req_x`` 37 and ``req_y`` 45. The read covers
+relative pixels 37 to 60, which are relative groups 4 to 7, or absolute
+groups 10 to 13 (``2*3 + 4`` onward). Row 45 is odd, so the read uses the odd
+set:
+
+=====  =====================  =============  ====  =======
+group  relative pixels used   column (slot)  bank  address
+=====  =====================  =============  ====  =======
+10     37 to 39               15 (5)         6     102
+11     40 to 47               15 (5)         7     102
+12     48 to 55               16 (6)         4     142
+13     56 to 60               16 (6)         5     142
+=====  =====================  =============  ====  =======
+
+The request waits until columns 15 and 16 are open at full resolution. The
+four words come back in bank order (groups 12, 13, 10, 11), the word rotate
+moves them by two words to put group 10 first, and the pixel shift drops the
+first 5 pixels (37 mod 8) and keeps 24.
+
+Read pipeline
+-------------
+
+Each port has a 2-entry request queue, and ``req_ready`` is a register that
+is high while the queue has room. The table follows one request accepted at
+edge T with no contention.
+
+====  ==================================================================
+edge  step
+====  ==================================================================
+T     the request enters the queue with the port's current base
+T+1   window check of the queue head, set chosen by row parity, set
+      arbitration, bank address registers load
+T+2   the SRAMs sample the address
+T+3   read-data registers at the macro pins load
+T+4   set select and word rotate (256 bits at full resolution)
+T+5   pixel shift to 24, 8 or 4 pixels, response register loads
+T+6   the engine captures ``rsp_valid`` and ``rsp_data``
+====  ==================================================================
+
+Only the step at T+1 can wait. It waits whole cycles while the head's columns
+are not open or while another requester holds the set, and the requests
+behind it wait too. The later stages never stall, so responses leave in the
+order of acceptance. A request answered with zero data (out of range, or
+flushed by a window restart) moves through the same stages in its turn
+without a bank grant.
+
+Bank sets and arbitration
+-------------------------
+
+A read must hold every bank it touches in the same cycle, so arbitration is
+done per bank set, never per bank. There are four set arbiters, each making
+one decision a cycle:
+
+=======  ========================  =====================================
+set      banks                     requesters
+=======  ========================  =====================================
+even     F0 to F3 (banks 0 to 3)   fill, ``rd_full0``, ``rd_full1``
+odd      F4 to F7 (banks 4 to 7)   fill, ``rd_full0``, ``rd_full1``
+half     H0 to H3                  fill, ``rd_half``
+quarter  Q0, Q1                    fill, ``rd_quarter``
+=======  ========================  =====================================
+
+A grant gives one requester the whole set for the cycle, even when the fill
+writes only two of its banks. Per-bank arbiters would not work here. With a
+priority that moves bank by bank, ``rd_full0`` can end up holding banks 1 to 3
+of a set while ``rd_full1`` holds bank 0, and both wait for ever.
+
+Fill writes wait in a write buffer of four entries for each set, and
+``fill_tready`` falls while the buffer that the next beat needs is full. The
+fill wins its set when that buffer holds two or more entries or when its
+oldest entry has waited 4 cycles, and otherwise takes only cycles that no read
+wants. Reads therefore never starve the fill, and the fill never holds off a
+read for long. When both full-resolution ports want the same set, one
+priority bit per set gives the cycle to the port that lost the last such
+conflict.
+
+Window controller
+-----------------
+
+Slot state
+~~~~~~~~~~
+
+A slot is free, loading or holding a column. The fill claims the next slot of
+the ring for the first beat of a column and writes the column's number into
+it. The full-resolution level opens when all 80 rows have been written to the
+banks, the half level when all 40 half rows have, and the quarter level when
+all 20 quarter rows have. Each open bit is set only after the last write of
+its level has been issued to the banks, so a read granted later sees the
+data.
+
+Releases and retirement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``release`` pulse moves the port's base on by one column at once. The
+request accepted at the same edge as a release still carries the old base,
+which the queue takes from the base register before it changes, and every
+later request carries the new one.
+
+The port keeps holding the released column until every request that it
+accepted before the release has been issued to the banks. Issue is enough,
+because a set carries out its operations in grant order, so a write into the
+slot for a new column can never overtake a read granted before it.
+
+Releases are counted in order even when the column has not arrived yet. A
+port that finishes a row early, for example, releases the last columns of the
+row that its final search never touched, and its base runs ahead of the fill.
+Ignoring such a release would leave the port's base one column short, and
+every later read would return pixels 16 to the left.
+
+The window keeps a pointer to its oldest column. That column retires, and its
+slot becomes free at all three levels, once it has been written at all three
+levels and every port holds a later column. Because every port releases in
+order, columns retire in order, and the slot that frees is always the next one
+the fill needs.
+
+A release is refused when the port's base is already 18 columns ahead of the
+oldest column. The release is then ignored and the port's bit in
+``ERR_RELEASE`` is set. Eighteen columns are two windows, which lets a port
+run a macroblock or two ahead of the others and still jump a whole window at a
+row start.
+
+The limit also keeps the 5-bit column numbers unambiguous. Every number the
+controller compares lies between the oldest column ``o`` and the highest
+column that any request can name:
+
+* The fill writes at most ``o + 9``, because there are ten slots.
+* A base is at most ``o + 18``, because of the limit.
+* A request names at most ``base + 8``, the ninth column of its window, so at
+  most ``o + 26``.
+* A queued request names nothing older than ``o``, because the port still
+  holds that column.
+
+The live numbers therefore span 27 values, and every difference taken modulo
+32 from ``o`` is exact. A limit of 23 would be the largest that still fits.
+
+The slot protocol and the read pipeline's check-then-issue hazard are also
+model-checked in Murphi, as set out in the protocol models description.
+
+Fill and decimation
+-------------------
+
+The fill counts beats from 0 to 79. ``fill_tlast`` on beat 79 closes a good
+column. ``fill_tlast`` on an earlier beat is a short column, and a beat 79
+without ``fill_tlast`` is a long one. Either sets its sticky bit in
+``ERR_STATUS`` and starts a window restart. Outside a restart ``fill_tuser``
+has no effect.
+
+Each beat is one row of 16 pixels and is written as two full-resolution
+groups, two banks of its row's set. The first decimator keeps the even row of
+a pair and, when the odd row arrives, writes 8 half pixels (two half groups).
+The second keeps each even half row and, with the odd one, writes 4 quarter
+pixels. Both use the rounded average ``(a+b+c+d+2)>>2`` given in the
+interface description, and the quarter level is built from the rounded half
+pixels. A window restart clears both decimators' row pairing.
+
+Window restart
+--------------
+
+A window restart empties the window and starts it again at the first column of
+a macroblock row. It begins after a core reset, on a framing error and when a
+BIST run is taken. At its start every slot is freed, each port's queued
+requests that have not been issued are marked to be answered with zero data,
+the fill's write buffers and the partial column are dropped, and
+``rd_restart``, a register, goes high. While it lasts, requests are accepted
+and answered in order with zero data, releases are ignored, and the fill takes
+and drops beats until one with ``fill_tuser``. That beat becomes row 0 of
+column 0, every base returns to column 0 in slot 0, and ``rd_restart`` is low
+from the next edge. Reads issued before the restart began complete normally.
+
+Memory BIST
+-----------
+
+The BIST engine runs March C- ("BIST controller design", section "Marching
+through memories") on all 14 banks in parallel at core speed, with a solid or
+checkerboard background, per-bank sticky fail flags and the first failure held
+for diagnosis. A run is 10 operations for each of 256 addresses, 2,560
+cycles, plus a few cycles to enter and leave.
+
+BIST is a mode of its own, never an extra requester of the set arbiters. The
+macros allow no read or write in the cycle before or after ``A_BIST_EN``
+changes, and the March leaves the banks holding a pattern that no slot
+describes. Each bank therefore drives its ``A_BIST_*`` pins from the same
+address, data and enable registers as its functional pins, with the register
+inputs switched to the BIST engine, and ``A_BIST_EN`` from a register of its
+own. ``A_CLK`` and ``A_BIST_CLK`` come from the same gated clock.
+
+Entry and exit follow a fixed sequence, counted at the macro pins:
+
+1. The engine takes the start and raises ``busy``. Every ``req_ready`` and
+   ``fill_tready`` falls and a window restart begins, which answers queued
+   requests with zero data and drops the buffered writes and the partial
+   column.
+2. The engine waits only for reads already issued to the banks.
+3. With the banks idle, the bank registers switch to the BIST bus, the banks
+   stay idle one cycle, ``A_BIST_EN`` rises, and they stay idle one more
+   cycle.
+4. The March runs.
+5. After the last read reaches the banks, they idle a cycle, ``A_BIST_EN``
+   falls, and they idle one more cycle before the registers switch back.
+   ``busy`` falls and ``done`` rises with the results.
+6. The ports and the fill resume inside the window restart.
+
+The engine does not wait for queued requests in step 2, because a queued read
+may be waiting for a column that the fill, now stopped, will never finish.
+
+The start is a level request with an acknowledge. The engine arms when it sees
+``start`` low and takes a start only while armed, and taking it disarms it. A
+core reset leaves it disarmed, so a ``start`` left at 1 through a core reset,
+or after a finished run, starts nothing until software writes 0 and then 1.
+A ring reset only drives ``start`` low. It aborts a run in progress and arms
+the engine, but can never start a run. An edge-detected start would not be
+safe here, because a reset of either domain alone can make the synchronized
+level look like a new rising edge.
+
+``start`` falling during a run stops the March at once, and the engine leaves
+BIST mode by step 5. A core reset clears ``A_BIST_EN`` and every memory enable
+together, so no operation sits next to that change either.
+
+Register ring
+-------------
+
+The ring node is byte-wide and adds one ring cycle to every byte that passes
+through it. It parses the four-byte packets of the interface description,
+serves the packets addressed to it and forwards the rest. The registers live
+in the ring domain. ``start``, ``checkerboard`` and ``clear`` reach the core
+through two-flop synchronizers. Single status bits (``busy``, ``done``,
+``fail``, the error bits and ``rd_restart``) come back through synchronizers
+of their own. The multi-bit BIST results are held stable by the core while
+``done`` is high, and the ring side takes them only when its synchronized
+``done`` is high. ``abort`` is kept in the ring domain and is set when the
+synchronized ``busy`` falls while ``done`` is low.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer on the domain's own root clock. In test mode both
+synchronizers are bypassed and the reset ports act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - logic
+     - during reset and after release
+   * - ``core_rst_n``
+     - read ports, set arbiters, window controller, fill, decimators, bank
+       control registers, BIST engine, core ends of the crossings
+     - every ``req_ready`` and ``fill_tready`` low, ``rsp_valid`` low,
+       ``rd_restart`` high, a BIST run aborted. After release the core is in
+       a window restart and the BIST engine is disarmed.
+   * - ``ring_rst_n``
+     - ring node, registers, ring ends of the crossings
+     - ``cfg_out_valid`` low and the input ignored, registers at their reset
+       values, which the core sees as ``start`` and ``clear`` low
+   * - none
+     - reconstruction pipeline
+     - keeps working, because its bus has no handshake
+
+No port takes a transfer while the logic behind it is in reset, because every
+ready output is a register that the reset clears. The reconstruction valid
+bits run on the free-running clock and are known two edges after the core
+clock starts.
+
+Clocks, modes and test
+----------------------
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Each domain has one tree. At its root a clock multiplexer selects
+``core_clk`` or ``ring_clk`` in functional and BIST modes and ``test_clk``
+when ``test_mode`` is high. Below the core root there are four group clock
+gates, one for each scan group, and below the ring root one gate that follows
+group 3. A 2-bit phase counter on ``test_clk`` drives the gate enables. It is
+held at 0 while ``test_mode`` is low, and then every gate passes every edge.
+The four core groups form one balanced tree in functional and capture modes.
+
+===========  =============  ===============  ==============  ========================================
+mode         ``test_mode``  ``scan_enable``  SRAM clocks     group clocks
+                            as sampled
+===========  =============  ===============  ==============  ========================================
+``func``     0              ignored          per operation   ``core_clk`` and ``ring_clk``, every edge
+``bist``     0              ignored          per BIST        as in ``func``
+                                             operation
+``shift``    1              1                stopped         group ``g`` passes the ``test_clk`` edge
+                                                             at phase ``g`` of each 40 ns frame
+``capture``  1              0                stopped         every group passes phase 0
+===========  =============  ===============  ==============  ========================================
+
+In shift mode each group therefore shifts at 25 MHz, with rising edges 10 ns
+apart from one group to the next. Staggering the groups is what keeps the
+peak shift current within the tester's supply. The constraints define
+``shift_clk0`` to ``shift_clk3`` and ``capture_clk`` as generated clocks at
+the group gate outputs.
+
+Scan enable and frames
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_enable`` is sampled once a frame, at the phase-3 edge of ``test_clk``,
+into a register whose output drives the scan enable of every scan flop and
+the group gate pattern together. The new value therefore takes effect at the
+frame boundary for all groups alike. Group 3 shifts on that same phase-3 edge
+with the old value, so every group has made the same number of shifts.
+Sampling the pin directly would let a change in mid-frame reach some groups
+before their pulse and others after it.
+
+After each change of the sampled value the gates pass no pulse for one whole
+frame. The scan enable net then has 50 ns, from the phase-3 edge to the first
+pulse of the frame after the dead one, to settle at every flop and gate. The
+``test_clk`` registers (phase counter, ``scan_enable`` sample, dead-frame
+count) are never scanned.
+
+``scan_frame`` is a flop on the group 0 clock that toggles at every group 0
+pulse while ``test_mode`` is high, and is low otherwise. It gives the test
+controller a signal that holds for a whole 40 ns frame to align its data to
+the groups. It holds through a dead frame, since group 0 has no pulse there.
+
+Chains and bypass
+~~~~~~~~~~~~~~~~~
+
+There are 16 chains in 4 groups of 4, chain ``k`` in group ``k div 4``,
+balanced within 5%. Units go to groups by the group clock that they use, and the
+reconstruction pipeline's lanes are spread to balance the rest.
+
+In test mode every SRAM clock is stopped and each read-data register loads a
+bypass value made by XOR-ing the bank's address and write-data registers, so
+no SRAM output is unknown and those registers are observed. Functional clock
+gates stop the idle ports, the fill path, the decimators and the
+reconstruction data stages, and all of them are forced on in test mode. The
+reconstruction valid bits are on the free-running group 0 clock, and each
+stage's data bits are gated by that stage's input valid.
+
+Shift-edge separation
+~~~~~~~~~~~~~~~~~~~~~
+
+Consecutive groups shift 10 ns apart, one ``test_clk`` period, and the target
+at every flop is 8 ns. The 2 ns margin has to cover the difference in
+insertion delay, OCV included, between any flop of one group and any flop of
+the next, plus the test clock's uncertainty. A core tree of about 1.5 ns with
+its sinks within 1 ns of each other uses about 1.2 ns of that, so we expect
+about 8.8 ns. The separation script measures it after the clock tree.
+
+SRAM clocking
+-------------
+
+The macros need 0.85 to 1.4 ns of input hold at the slow corner, while a bank
+register at the macro pins gives about 0.3 ns of clock to output. Fixed with
+delay cells, that would take about 1,700 of them on the 816 address and data
+pins, about 6% of the cell area and most of the 10% hold-buffer budget.
+
+Instead, each macro's clock pin is clocked about 0.8 ns ahead of its bank
+registers, on a branch of the tree built for that. The write side can give up
+the time, because the address and data setup of the macros is negative and
+the register sits next to the pins. The read side gains it, because the
+macro's 5.29 ns clock to output starts 0.8 ns earlier. The remaining hold
+needs about 300 delay cells. At the fast corner the macro's clock to output
+is at least 1.85 ns, so the read-data registers keep over 1 ns of hold.
+``A_BM`` and ``A_BIST_BM`` are tied high and ``A_DLY`` is tied high, as the
+datasheet recommends.
+
+Floorplan
+---------
+
+The core is a 1.8:1 rectangle, 2270 by 1260 um, with its long side east to
+west. The data flow sets the arrangement. Read ports face the search engines
+on the north edge, the fill stream and the ring come in from the south, and
+the reconstruction bus crosses from west to east.
+
+=============  ===============  ==========================================
+band           height (um)      contents
+=============  ===============  ==========================================
+north band     250              read-port queues, set select, rotate, shift
+                                and response registers, port pins
+upper deck     119 + 90 + 119   even-row banks F0 to F3, half banks H0, H1
+corridor       110              reconstruction stages 1 and 2, clock roots
+                                and trunk
+lower deck     119 + 90 + 119   odd-row banks F4 to F7, half banks H2, H3
+south band     240              fill, decimators, quarter banks Q0 and Q1,
+                                BIST, ring node and registers, clocking
+=============  ===============  ==========================================
+
+The macros have all their pins on one long edge (Metal2, data spread over the
+whole edge, address and control in the middle), so every macro row faces a
+logic channel. A deck is two macro rows around a 90 um channel. The top row
+(F0, F1, H0 in the upper deck, F4, F5, H2 in the lower) is placed R0 with
+its pins down, and the bottom row (F2, F3, H1 and F6, F7, H3) is mirrored
+with its pins up, so both rows feed the bank registers in the shared
+channel. Q0 and Q1 sit at the top of the south band, R0, with their pins
+facing the band's logic. Every macro has a 20 um halo, and the channel mouths
+get soft blockages where the placer would crowd them.
+
+Each macro row is F, gap, F, gap, H, with two vertical gaps of 120 um aligned
+through both decks. The gaps carry the lower deck's read data north and the
+fill's write data into both decks on Metal2 and Metal4, and TopMetal1 over
+the macros adds vertical capacity. The corridor holds no macro, so the
+reconstruction bus crosses the die on Metal3 and Metal5 without passing over
+SRAM, which blocks Metal1 to Metal4.
+
+=====  ===================================  ========================================
+edge   interfaces                           pins
+=====  ===================================  ========================================
+north  four read ports, ``rd_restart``      553 signals, on the vertical layers
+south  fill stream, register ring, test,    190 signals, and the supply taps on
+       clocks and resets                    TopMetal2
+west   ``recon_in_valid``,                  257, within the corridor's height
+       ``recon_in_data``
+east   ``recon_out_valid``,                 257, within the corridor's height
+       ``recon_out_data``
+=====  ===================================  ========================================
+
+The west and east pins need care. Horizontal pins sit on Metal3 tracks 0.48 um
+apart, so one layer holds 229 pins in the corridor's 110 um, short of 257
+(which would need 123 um). The pins therefore alternate between Metal3 and
+Metal5, whose tracks have the same pitch, with 129 on Metal3 and 128 on Metal5
+sharing track positions. They take 129 tracks, about 62 um, centred on the
+corridor. Across the corridor the 257 wires of the bus then have 458
+horizontal tracks on the two layers, 56% of them.
+
+Power grid
+----------
+
+Signals use Metal1 to TopMetal1. The grid has Metal1 rails along the cell
+rows, Metal5 straps over the macro rows that cross the macros' Metal4 supply
+pins, TopMetal1 vertical straps over the whole core and TopMetal2 horizontal
+straps, which carry power alone. ``VDDARRAY!`` joins ``VDD``. VDD and VSS each
+enter at six TopMetal2 taps, three on the north edge and three on the south
+edge, one in the middle of each third. These taps are the only supply sources
+that sign-off uses.
+
+The static drop must stay under 2% per rail at 1.25 times the power of the
+functional workload or of full-toggle shift. Drop scales with current, so for
+the workload this is 1.6% at the workload's own power, which is the limit that
+sign-off holds.
+
+A rough estimate starts from the planned 110 mW at the typical corner (SRAMs
+about 55 mW at 49.6 pJ a 256x64 read, clocks and logic about 55 mW). At
+1.2 V that is 92 mA on each net, or 15.3 mA a tap. Each tap feeds one sixth
+of the core (757 by 630 um). We treat that as a half-disc of the same area
+(radius 551 um), loaded evenly and fed at the middle of its straight edge
+through the top-metal mesh. Take straps 2.2 um wide every 75.6 um on both top
+metals, which cover 2.9% of each layer. TopMetal1 (0.021 ohm/sq) then acts as
+0.72 ohm/sq and TopMetal2 (0.0145 ohm/sq) as 0.50 ohm/sq, and the two
+crossed layers as about 0.60 ohm/sq. For a 10 um tap (``r0`` of 5 um) the
+drop is
+
+.. code-block:: text
+
+   V = I_tap * Rs / pi * (ln(R / r0) - 1/2)
+     = 15.3 mA * 0.60 / pi * (ln(551 / 5) - 0.5) = 12.3 mV
+
+which is 1.0% of 1.2 V against the 1.6% limit, or 1.3% at 1.25 times the
+power against 2%. The Metal1 rails add well under a millivolt between straps,
+and wider straps lower the drop in proportion. Shift power is expected below
+the workload's, because the SRAM clocks stop and every flop is clocked at
+25 MHz, and a project script checks the shift case.
+
+Sizes and margins
+-----------------
+
+Core size
+~~~~~~~~~
+
+The core is sized for 52% utilization of cells and macros. The macros take
+1.04 mm² (8 x 93,181 um² and 6 x 49,488 um²). The cells are estimated at
+0.45 mm² after layout, from the unit estimate below. The sum, 1.49 mm², at 52%
+needs 2.87 mm², which at 1.8:1 is 2273 by 1263 um, rounded to 2270 by 1260
+um. These cell figures are estimates, and the first synthesis replaces them.
+
+A macro row is two 256x64 macros, one 256x32 and two gaps, 2 x 784.48 + 416.64
++ 2 x 120 = 2225.6 um, which leaves 22.2 um on each side for the 20 um halo.
+The bands add up to 250 + 2 x (2 x 118.78 + 90) + 110 + 240 = 1255.1 um, so
+about 5 um of the 1260 um is spare. A deck channel of 90 um leaves 50 um
+between the halos, about 110,000 um² a deck, for about 720 bank registers and
+their multiplexers. The busiest vertical crossing, at the upper deck's top
+row, carries the read data of both decks and of the quarter banks (704 bits)
+and about 150 address and enable wires. The two gaps have about 1,140 tracks
+on Metal2 and Metal4 (0.42 um pitch), so it uses about 75% of them.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The core clock is 7.5 ns with 225 ps of setup uncertainty, so an internal
+stage has 7.275 ns, and about 6.6 ns for logic and wire after a register's
+clock to output and setup at the slow corner. A port budget is the external
+delay, so the block keeps the period minus the budget and the uncertainty:
+
+=============================  ===========  ===========  =================
+interface                      period (ns)  budget (ns)  left inside (ns)
+=============================  ===========  ===========  =================
+read ports                     7.5          2.7          4.575
+fill stream                    7.5          3.4          3.875
+reconstruction bus, each end   7.5          4.1          3.175
+register ring                  20           8            11.4
+scan                           40           16           22.8
+=============================  ===========  ===========  =================
+
+The read path per stage, with rough wire delays of about 1 ns a millimetre
+when buffered at the slow corner:
+
+==========  =========  ==========  ================================================
+stage       available  needed      path
+            (ns)       (ns, est.)
+==========  =========  ==========  ================================================
+to T        4.6        under 1     port pin to request queue
+T to T+1    7.3        about 4     window check, arbitration, address computation,
+                                   wire to the bank registers of either deck (up
+                                   to about 1 mm)
+T+1 to T+2  6.5        under 1     bank registers to macro pins, with the macro
+                                   clock 0.8 ns early and negative setup
+T+2 to T+3  7.3        about 4.8   macro clock to output (5.29 ns, starting 0.8 ns
+                                   early) to the read-data registers, leaving
+                                   about 2.5 ns of slack
+T+3 to T+4  7.3        about 3.5   read data to the north band (up to about 1.5 mm
+                                   through the gaps), set select and word rotate
+T+4 to T+5  7.3        about 2     pixel shift and response register
+from T+5    4.6        under 1     response register to port pin
+==========  =========  ==========  ================================================
+
+The reconstruction bus has exactly two cycles from pin to pin across 2.27 mm.
+Its end segments have only 3.175 ns each, so the two stages sit about 0.5 mm
+from their edges and the middle segment of about 1.3 mm takes a full cycle.
+
+Planned size
+~~~~~~~~~~~~
+
+The requirements plan about 30,000 cells. Our estimate is lower:
+
+===========================  ===========  ===========
+unit                         registers    other cells
+===========================  ===========  ===========
+reconstruction pipeline      514          60
+banks and arbiters           1,600        1,100
+two full-resolution ports    1,000        2,300
+half and quarter ports       330          400
+fill and decimators          600          700
+window controller            150          400
+BIST                         120          1,100
+ring and registers           300          400
+clocking and test control    30           60
+total                        about 4,650  about 6,500
+===========================  ===========  ===========
+
+That is about 11,000 cells at synthesis and 15,000 to 17,000 after the clock
+tree and repair. Nothing is added to reach a size.
+
+Hold buffers must stay under 10% of the cell area, about 45,000 um² or some
+2,700 delay cells of 16.3 um². The early macro clock brings the expected
+count from about 1,700 (6%) down to about 300 (1%).
+
+Full-resolution bank count
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full-resolution bank count moves the size most. It is planned at 8, and
+the requirements accept 7 or 8. The map above needs an even count, because
+it splits the banks into two sets by row parity. Seven banks would need
+another map, with more conflicts between the two full ports, so 7 is designed
+only if the first synthesis shows that 7 banks are nearer the planned size
+than 8.
