@@ -62,7 +62,7 @@ Clocks and resets
      - chain outputs
    * - ``scan_frame``
      - out
-     - toggles once every 40 ns frame in test mode, low otherwise
+     - toggles on every scan group 0 pulse in test mode, low otherwise
 
 Each reset is released through a two-flop synchronizer in its own domain, so
 the logic leaves reset on the second rising edge of its clock after the
@@ -130,15 +130,15 @@ starts at the port's base column. The legal ranges are:
    * - ``rd_full0``, ``rd_full1``
      - 0 to 120
      - 0 to 79
-     - ``req_x div 16`` and ``(req_x + 23) div 16``
+     - ``req_x div 16`` to ``(req_x + 23) div 16``
    * - ``rd_half``
      - 0 to 64
      - 0 to 39
-     - ``req_x div 8`` and ``(req_x + 7) div 8``
+     - ``req_x div 8`` to ``(req_x + 7) div 8``
    * - ``rd_quarter``
      - 0 to 32
      - 0 to 19
-     - ``req_x div 4`` and ``(req_x + 3) div 4``
+     - ``req_x div 4`` to ``(req_x + 3) div 4``
 
 Columns are counted relative to the base: the touched column ``r`` is the
 column numbered ``base + r``.
@@ -444,7 +444,10 @@ through a core reset, or after a finished run, starts nothing. A run:
 ``done``, ``fail`` and the diagnosis hold until ``start`` is written 0. If
 ``start`` is written 0 during a run, the run stops at once, the banks leave
 BIST mode by step 5, and ``abort`` is set. A core reset during a run also
-aborts it, with ``abort`` set. ``checkerboard`` is read when a run starts.
+aborts it, with ``abort`` set. ``abort`` then reads 1 until the next write
+to ``BIST_CTRL``. ``checkerboard`` is read when a run starts. After a run
+the banks hold the last background written, so all zeros for the solid
+background.
 
 Resets alone
 ------------
@@ -458,7 +461,8 @@ Resets alone
      - queues, write buffers, window and bank state are emptied and a BIST
        run is aborted (``abort`` set). Every ``req_ready`` and
        ``fill_tready`` is low from the asynchronous assertion until the
-       second core edge after release; ``rsp_valid`` is low throughout.
+       third core edge after release (two synchronizer stages, then the
+       ready register); ``rsp_valid`` is low throughout.
        Responses in flight are lost. The core then starts in a window
        restart. The ring registers keep their values, and error bits read 0
        once the reset reaches the ring. The reconstruction bus goes on.

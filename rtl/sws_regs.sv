@@ -1,0 +1,220 @@
+// Configuration and status registers on the ring clock, with their core crossings.
+// Control bits reach the core through two-flop synchronizers and status bits come back
+// the same way, except the BIST results, which the core holds while done is high and
+// which are captured here once, in the first ring cycle that sees done. abort is kept
+// here because it describes the ring's own request.
+module sws_regs (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [7:0]  reg_wdata,
+  output logic [7:0]  reg_rdata,
+  output logic        bist_start,
+  output logic        bist_checkerboard,
+  output logic        err_clear,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic        bist_fail,
+  input  logic [13:0] bist_fail_banks,
+  input  logic [3:0]  bist_diag_bank,
+  input  logic [2:0]  bist_diag_element,
+  input  logic [7:0]  bist_diag_addr,
+  input  logic        err_short,
+  input  logic        err_long,
+  input  logic        restarting,
+  input  logic [3:0]  err_release,
+  input  logic [3:0]  err_range
+);
+
+  localparam logic [7:0] ID_ADDR             = 8'h00;
+  localparam logic [7:0] SCRATCH_ADDR        = 8'h01;
+  localparam logic [7:0] BIST_CTRL_ADDR      = 8'h02;
+  localparam logic [7:0] BIST_STATUS_ADDR    = 8'h03;
+  localparam logic [7:0] BIST_FAIL_FULL_ADDR = 8'h04;
+  localparam logic [7:0] BIST_FAIL_LOW_ADDR  = 8'h05;
+  localparam logic [7:0] BIST_DIAG_ADDR      = 8'h06;
+  localparam logic [7:0] BIST_DIAG_ADDR_ADDR = 8'h07;
+  localparam logic [7:0] ERR_CTRL_ADDR       = 8'h08;
+  localparam logic [7:0] ERR_STATUS_ADDR     = 8'h09;
+  localparam logic [7:0] ERR_PORT_ADDR       = 8'h0A;
+
+  localparam logic [7:0] BLOCK_ID = 8'h5A;
+
+  logic [7:0]  scratch_q;
+  logic        start_q;
+  logic        checkerboard_q;
+  logic        clear_q;
+  logic        start_request_q;
+  logic        run_requested_q;
+  logic        abort_q;
+  logic        ctrl_write;
+  logic        start_request_n;
+  logic        core_start_n;
+
+  logic        busy_sync;
+  logic        done_sync;
+  logic        busy_seen_q;
+  logic        busy_fell_q;
+  logic        done_seen_q;
+
+  logic        fail_q;
+  logic [13:0] fail_banks_q;
+  logic [3:0]  diag_bank_q;
+  logic [2:0]  diag_element_q;
+  logic [7:0]  diag_addr_q;
+
+  logic        short_sync;
+  logic        long_sync;
+  logic        restarting_sync;
+  logic [3:0]  release_sync;
+  logic [3:0]  range_sync;
+
+  // Writable registers
+  assign ctrl_write = reg_write && (reg_addr == BIST_CTRL_ADDR);
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      scratch_q      <= 8'd0;
+      start_q        <= 1'b0;
+      checkerboard_q <= 1'b0;
+      clear_q        <= 1'b0;
+    end else if (reg_write) begin
+      if (reg_addr == SCRATCH_ADDR) begin
+        scratch_q <= reg_wdata;
+      end
+      if (ctrl_write) begin
+        start_q        <= reg_wdata[0];
+        checkerboard_q <= reg_wdata[1];
+      end
+      if (reg_addr == ERR_CTRL_ADDR) begin
+        clear_q <= reg_wdata[0];
+      end
+    end
+  end
+
+  // Control to the core
+  // start is sent one ring cycle after checkerboard, so a write of both bits never lets
+  // the core take the start before the checkerboard bit has crossed. It crosses inverted
+  // because the synchronizer resets to 0 and the core must see start high, not a fresh
+  // low, when its reset ends: a start left at 1 through a core reset then starts nothing.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      start_request_q <= 1'b0;
+    end else begin
+      start_request_q <= start_q;
+    end
+  end
+
+  assign start_request_n = !start_request_q;
+
+  sws_sync #(
+    .WIDTH (3)
+  ) u_control_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     ({clear_q, checkerboard_q, start_request_n}),
+    .q     ({err_clear, bist_checkerboard, core_start_n})
+  );
+
+  assign bist_start = !core_start_n;
+
+  // BIST status from the core
+  sws_sync #(
+    .WIDTH (2)
+  ) u_status_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     ({bist_done, bist_busy}),
+    .q     ({done_sync, busy_sync})
+  );
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      busy_seen_q <= 1'b0;
+      busy_fell_q <= 1'b0;
+      done_seen_q <= 1'b0;
+    end else begin
+      busy_seen_q <= busy_sync;
+      busy_fell_q <= busy_seen_q && !busy_sync;
+      done_seen_q <= done_sync;
+    end
+  end
+
+  // BIST results
+  // The core holds them from the rise of done until its next run, so one capture in
+  // the first ring cycle of synchronized done is clear of any change.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      fail_q         <= 1'b0;
+      fail_banks_q   <= 14'd0;
+      diag_bank_q    <= 4'd0;
+      diag_element_q <= 3'd0;
+      diag_addr_q    <= 8'd0;
+    end else if (done_sync && !done_seen_q) begin
+      fail_q         <= bist_fail;
+      fail_banks_q   <= bist_fail_banks;
+      diag_bank_q    <= bist_diag_bank;
+      diag_element_q <= bist_diag_element;
+      diag_addr_q    <= bist_diag_addr;
+    end else if (!done_seen_q) begin
+      fail_q         <= 1'b0;
+      fail_banks_q   <= 14'd0;
+      diag_bank_q    <= 4'd0;
+      diag_element_q <= 3'd0;
+      diag_addr_q    <= 8'd0;
+    end
+  end
+
+  // Abort
+  // busy and done change on one core edge but cross separately, so they can arrive a
+  // ring cycle apart. done is therefore checked one cycle after busy falls. A run counts
+  // only once software has requested one since the ring reset, so the abort that a ring
+  // reset causes in the core is not reported.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      run_requested_q <= 1'b0;
+      abort_q         <= 1'b0;
+    end else begin
+      if (ctrl_write && reg_wdata[0]) begin
+        run_requested_q <= 1'b1;
+      end
+      if (busy_fell_q && !done_sync && run_requested_q) begin
+        abort_q <= 1'b1;
+      end else if (ctrl_write) begin
+        abort_q <= 1'b0;
+      end
+    end
+  end
+
+  // Error bits from the core
+  sws_sync #(
+    .WIDTH (11)
+  ) u_error_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     ({err_range, err_release, restarting, err_long, err_short}),
+    .q     ({range_sync, release_sync, restarting_sync, long_sync, short_sync})
+  );
+
+  // Read data
+  always_comb begin
+    case (reg_addr)
+      ID_ADDR:             reg_rdata = BLOCK_ID;
+      SCRATCH_ADDR:        reg_rdata = scratch_q;
+      BIST_CTRL_ADDR:      reg_rdata = {6'd0, checkerboard_q, start_q};
+      BIST_STATUS_ADDR:    reg_rdata = {4'd0, abort_q, fail_q, done_seen_q, busy_sync};
+      BIST_FAIL_FULL_ADDR: reg_rdata = fail_banks_q[7:0];
+      BIST_FAIL_LOW_ADDR:  reg_rdata = {2'd0, fail_banks_q[13:8]};
+      BIST_DIAG_ADDR:      reg_rdata = {1'b0, diag_element_q, diag_bank_q};
+      BIST_DIAG_ADDR_ADDR: reg_rdata = diag_addr_q;
+      ERR_CTRL_ADDR:       reg_rdata = {7'd0, clear_q};
+      ERR_STATUS_ADDR:     reg_rdata = {5'd0, restarting_sync, long_sync, short_sync};
+      ERR_PORT_ADDR:       reg_rdata = {range_sync, release_sync};
+      default:             reg_rdata = 8'd0;
+    endcase
+  end
+
+endmodule
