@@ -259,7 +259,10 @@ when a BIST run is started. While it lasts:
 
 The beat with ``fill_tuser`` high ends the restart. It is taken as row 0 of
 column 0, every slot is free and every port's base is 0. ``rd_restart`` is
-low from the edge after that beat is taken. Requests that were issued to the
+low from the edge after that beat is taken, so a request accepted, or a
+release pulsed, at the edge that takes the beat still belongs to the
+restart. ``ERR_STATUS.restart`` therefore reads 1 after a core reset until
+the first such beat. Requests that were issued to the
 banks before the restart began are answered normally. An engine that sees
 ``rd_restart`` high abandons its macroblock and starts again at the first
 macroblock of the next row.
@@ -394,7 +397,7 @@ Registers
    * - 0x09
      - ``ERR_STATUS``
      - RO
-     - 0x00
+     - 0x04
      - [0] ``short``, [1] ``long``, [2] ``restart`` (``rd_restart``, live)
    * - 0x0A
      - ``ERR_PORT``

@@ -1,0 +1,66 @@
+# Faults that the placement flow must stop on, each made on the placed database
+source flow/load.tcl
+read_db $build/3_5_place_dp.odb
+set block [ord::get_db_block]
+set passed 0
+set failed 0
+
+proc expect_stop {name script} {
+  global passed failed
+  if {[catch {uplevel #0 $script} message]} {
+    puts "PASS  $name: $message"
+    incr passed
+  } else {
+    puts "FAIL  $name: the flow went on"
+    incr failed
+  }
+}
+
+# Unconnected supply pin
+set cell [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}] 0]
+[$cell findITerm VDD] disconnect
+expect_stop "unconnected supply pin" check_supplies
+global_connect
+
+# Illegal macro placement
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set first [lindex $macros 0]
+set second [lindex $macros 1]
+set location [$first getLocation]
+$first setPlacementStatus PLACED
+$first setLocation {*}[$second getLocation]
+expect_stop "overlapping macros" check_macros
+$first setLocation {*}$location
+$first setPlacementStatus FIRM
+
+set sdc [file join $build flow_faults.sdc]
+
+# Unconstrained endpoint
+# The functional constraints with the ring outputs' delays left out.
+set in [open constraints/sws_func.sdc]
+set text [read $in]
+close $in
+set out [open $sdc w]
+foreach line [split $text "\n"] {
+  if {![string match {set_output_delay*ring_outputs*} $line]} {
+    puts $out $line
+  }
+}
+close $out
+read_constraints $sdc
+expect_stop "unconstrained endpoint" {check_constrained func}
+file delete $sdc
+
+# Constraint that matches nothing
+set out [open $sdc w]
+puts $out "create_clock -name core_clk -period 7.5 \[get_ports core_clk\]"
+puts $out "set_false_path -to \[get_pins u_no_such_unit.state_q*/D\]"
+close $out
+expect_stop "constraint that matches nothing" [list read_constraints $sdc]
+
+file delete $sdc
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+  error "the flow went on past a fault"
+}
