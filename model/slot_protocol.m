@@ -2,15 +2,16 @@
 -- fill, the window controller and the read ports.
 --
 -- The model is scaled down: 3 slots instead of 10, a window of 2 columns
--- instead of 9, a release limit of 4 columns (two windows, as 18 is) and a
--- 3-bit column number instead of 5 bits. Two ports are kept, one at full and
--- one at half resolution, and a half-resolution level stands for both lower
--- levels. The collisions keep their shape at this size: a port at the limit
--- names a column 5 ahead of the oldest one, which is more than the 3 slots
--- hold, so slot positions wrap onto older columns exactly as column 15 falls
--- on the slot of column 5 in the full design. A 3-bit number still wraps
--- (8 > 4 + 2 - 1, as 32 > 18 + 9 - 1), and a jump of a whole window at a row
--- start is two releases.
+-- instead of 9, a release limit of 4 columns (two windows, as 18 is), column
+-- numbers modulo 6 instead of 32 and one queue entry per port. Two ports are
+-- kept, one at full and one at half resolution, and the half level stands
+-- for both lower levels. The collisions keep their shape at this size: a
+-- port at the limit names a column 5 ahead of the oldest one, beyond the 3
+-- slots, so its place in the ring falls on an older open column exactly as
+-- column 15 falls on the slot of column 5 in the full design. The numbers
+-- still wrap, and 6 is the smallest modulus that keeps every named column
+-- distinct (6 > 4 + 2 - 1, as 32 > 18 + 9 - 1). A jump of a whole window at
+-- a row start is two releases.
 
 const
   SLOTS: 3;
