@@ -1,0 +1,77 @@
+# Floorplan: core size from the synthesized cells and the SRAMs
+source flow/load.tcl
+
+read_physical_views
+read_verilog $build/results/1_synth.v
+link_design sws
+
+# Mapping buffers
+# The area script leaves about one buffer per gate. They are dropped here, and repair
+# puts back the ones that placement shows are needed.
+if {$::env(REMOVE_ABC_BUFFERS)} {
+  remove_buffers
+}
+
+# Tie cells
+set tie_low [get_lib_pins */sg13g2_tielo/L_LO]
+set tie_high [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_tie_fanout $tie_low
+repair_tie_fanout $tie_high
+
+# Core size
+# The core holds the cells and macros at 52% utilization with its long side 1.8 times
+# its height, east to west.
+set utilization 0.52
+set aspect 1.8
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_area * $aspect)}]
+
+# A macro row is two full banks and a half bank with two gaps for the vertical buses.
+# If the cells are too few for the rows to fit the width that 52% gives, the core takes
+# the rows' width instead and the utilization that follows is reported as a conflict.
+set bank_gap 120.0
+set full_width [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist] getWidth] / double($dbu)}]
+set half_width [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist] getWidth] / double($dbu)}]
+set row_width [expr {2 * $full_width + $half_width + 2 * $bank_gap}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.0f x %.0f um at %.0f%%, macro row %.1f um" \
+  $cell_area $macro_area $core_width [expr {$core_width / $aspect}] [expr {100 * $utilization}] $row_width]
+if {$core_width < $row_width} {
+  set fitted_utilization [expr {($cell_area + $macro_area) / ($row_width * $row_width / $aspect)}]
+  utl::warn FLW 1 [format "Conflict: the macro row needs %.1f um but %.0f%% gives %.1f um, so the core is %.1f um wide at %.1f%%" \
+    $row_width [expr {100 * $utilization}] $core_width $row_width [expr {100 * $fitted_utilization}]]
+  set core_width $row_width
+}
+
+# Snap to the row grid
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+
+# The margin keeps the port pins clear of the rows.
+set margin 10.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/make_tracks.tcl
+
+# Routing layers
+# Signals use Metal2 to TopMetal1, and TopMetal2 carries power alone.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+write_db $build/2_1_floorplan.odb

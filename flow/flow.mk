@@ -1,0 +1,97 @@
+# Synthesis through placement
+#
+# Each stage reruns when the content of its inputs changes. A stage's .hash file holds
+# the checksums of its inputs and is rewritten only when they differ, so a touched but
+# unchanged file, or an earlier stage that wrote the same database again, starts nothing.
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := constraints/sws_flow.sdc constraints/sws_func.sdc
+FLOW_REMOVE_ABC_BUFFERS := $(shell sed -n 's/^export REMOVE_ABC_BUFFERS *= *//p' flow/config.mk)
+FLOW_OPENROAD = NUM_CORES=$(FLOW_THREADS) FLOW_BUILD=$(FLOW_BUILD) REMOVE_ABC_BUFFERS=$(FLOW_REMOVE_ABC_BUFFERS) \
+	openroad -no_init -exit -threads $(FLOW_THREADS)
+
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
+	RESULTS_DIR=$(abspath $(FLOW_BUILD))/results \
+	NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: synth floorplan place flow-ci flow-check flow-faults flow-timing flow-early flow-image FORCE
+
+synth: $(FLOW_BUILD)/results/1_synth.v
+floorplan: $(FLOW_BUILD)/2_4_pdn.odb
+place: $(FLOW_BUILD)/3_5_place_dp.odb
+
+# CI: placed database, its checks, the checks' own faults and the early sign-off
+flow-ci: flow-check flow-faults flow-timing flow-early flow-image
+
+# Content stamps
+# $(call stamp,NAME,INPUTS) writes $(FLOW_BUILD)/NAME.hash from the inputs' checksums.
+define stamp
+$(FLOW_BUILD)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)/logs
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+$(eval $(call stamp,1_synth,$(FLOW_RTL) flow/config.mk))
+$(FLOW_BUILD)/results/1_synth.v: $(FLOW_BUILD)/1_synth.hash
+	mkdir -p $(FLOW_BUILD)/logs
+	$(ORFS_MAKE) do-yosys-canonicalize do-yosys > $(FLOW_BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/1_synth.log; exit 1)
+	cp $(FLOW_BUILD)/results/1_2_yosys.v $@
+
+# Floorplan
+FLOORPLAN_INPUTS = flow/load.tcl flow/floorplan.tcl flow/config.mk
+$(eval $(call stamp,2_1_floorplan,$(FLOW_BUILD)/results/1_synth.v $(FLOORPLAN_INPUTS)))
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/2_1_floorplan.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/2_1_floorplan.log flow/floorplan.tcl
+
+$(eval $(call stamp,2_2_macro_place,$(FLOW_BUILD)/2_1_floorplan.odb flow/load.tcl flow/macro_place.tcl))
+$(FLOW_BUILD)/2_2_macro_place.odb: $(FLOW_BUILD)/2_2_macro_place.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/2_2_macro_place.log flow/macro_place.tcl
+
+$(eval $(call stamp,2_3_pin_place,$(FLOW_BUILD)/2_2_macro_place.odb flow/load.tcl flow/pin_place.tcl))
+$(FLOW_BUILD)/2_3_pin_place.odb: $(FLOW_BUILD)/2_3_pin_place.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/2_3_pin_place.log flow/pin_place.tcl
+
+$(eval $(call stamp,2_4_pdn,$(FLOW_BUILD)/2_3_pin_place.odb flow/load.tcl flow/pdn.tcl))
+$(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_4_pdn.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/2_4_pdn.log flow/pdn.tcl
+
+# Scan and placement
+$(eval $(call stamp,3_1_scan,$(FLOW_BUILD)/2_4_pdn.odb flow/load.tcl flow/scan.tcl flow/scan_chains.tcl))
+$(FLOW_BUILD)/3_1_scan.odb: $(FLOW_BUILD)/3_1_scan.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/3_1_scan.log flow/scan.tcl
+
+$(eval $(call stamp,3_3_place_gp,$(FLOW_BUILD)/3_1_scan.odb flow/load.tcl flow/global_place.tcl flow/scan_chains.tcl $(FLOW_SDC)))
+$(FLOW_BUILD)/3_3_place_gp.odb: $(FLOW_BUILD)/3_3_place_gp.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/3_3_place_gp.log flow/global_place.tcl
+
+$(eval $(call stamp,3_5_place_dp,$(FLOW_BUILD)/3_3_place_gp.odb flow/load.tcl flow/detail_place.tcl $(FLOW_SDC)))
+$(FLOW_BUILD)/3_5_place_dp.odb: $(FLOW_BUILD)/3_5_place_dp.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/3_5_place_dp.log flow/detail_place.tcl
+
+# Checks on the placed database
+flow-check: $(FLOW_BUILD)/3_5_place_dp.odb
+	python3 flow/check_floorplan.py $(FLOW_BUILD)/3_5_place_dp.odb
+
+FLOW_MODES = func shift capture bist
+flow-timing: $(FLOW_BUILD)/3_5_place_dp.odb
+	for mode in $(FLOW_MODES); do \
+	  MODE=$$mode $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/timing_$$mode.log flow/report_timing.tcl || exit 1; \
+	done
+
+flow-faults: $(FLOW_BUILD)/3_5_place_dp.odb
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/flow_faults.log tests/cases/flow_faults.tcl
+	python3 tests/cases/floorplan_faults.py $(FLOW_BUILD)
+
+flow-image: $(FLOW_BUILD)/3_5_place_dp.odb
+	python3 flow/layout_image.py $(FLOW_BUILD)/3_5_place_dp.odb $(FLOW_BUILD)/placed.png
+
+flow-early: $(FLOW_BUILD)/3_5_place_dp.odb
+	signoff run signoff/sws.toml --early $(FLOW_BUILD)/3_5_place_dp.odb

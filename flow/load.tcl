@@ -1,0 +1,89 @@
+# Libraries and corners shared by every stage
+set_thread_count $::env(NUM_CORES)
+
+set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set build $::env(FLOW_BUILD)
+
+# Corners
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# Physical views
+proc read_physical_views {} {
+  global platform_dir sram_dir sram_masters
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+  }
+}
+
+# Constraints
+# STA only warns about a name that matches nothing, so the stage stops on such a warning.
+proc read_constraints {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set messages [utl::teeStringEnd]
+  foreach line [split $messages "\n"] {
+    if {[regexp {not found|matched no|no valid} $line]} {
+      error "$file: $line"
+    }
+  }
+}
+
+# Every endpoint must be constrained.
+proc check_constrained {mode} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set problems [string trim [utl::teeStringEnd]]
+  if {$problems ne ""} {
+    error "$mode: check_setup is not clean: [lindex [split $problems "\n"] 0]"
+  }
+}
+
+# Every macro must lie inside the core, on the manufacturing grid, and clear of the others.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    if {![$macro isPlaced]} {
+      error "macro $name is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other eq $macro} continue
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros $name and [$other getName] overlap"
+      }
+    }
+  }
+}
+
+# Every supply pin of every instance must be on its net.
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+    }
+  }
+}
