@@ -157,3 +157,39 @@ check needs the routed design.
      - medium
      - The request uses the old base.
      - run ``errors``
+   * - **A1** The command byte leaves the ring node before its hop byte
+       arrives.
+     - A node serves a packet when its hop byte is 0, but the command byte,
+       whose bit 7 marks the packet served, has already been registered
+       toward the output one cycle earlier.
+     - low
+     - Bit 7 of the outgoing command is set in the cycle that the hop byte
+       arrives, a short path from ``cfg_in_data`` to ``cfg_out_data[7]``
+       inside the 20 ns ring cycle.
+     - run ``ring``, and sign-off timing of the ring ports
+   * - **A2** A core reset can make a held ``start`` look new.
+     - ``start`` stays 1 after a run. A core reset clears the core's
+       synchronizer to 0, which the BIST engine would read as ``start`` low
+       and arm itself on, so the 1 that follows starts a run.
+     - medium
+     - ``start`` crosses inverted, so a cleared synchronizer reads as 1 and
+       the engine stays disarmed until software writes 0.
+     - run ``core_reset``
+   * - **A3** The macro switches its clock pins with ``A_BIST_EN``.
+     - ``A_CLK`` and ``A_BIST_CLK`` are selected inside the macro by
+       ``A_BIST_EN``, so a change while the clock runs could clip a pulse.
+     - low
+     - The macro clock is gated and runs only in cycles with an operation,
+       so ``A_BIST_EN`` changes with both pins low, and the idle cycles
+       before and after it pass without an edge.
+     - run ``bist`` with the RTL assertion on the idle cycles
+   * - **A4** Counterexamples of the protocol models on broken variants.
+     - Without the column-number compare, without retirement waiting for
+       queued reads, with a column opened when its last beat is only
+       buffered, with BIST taking issued reads, or with too few column-number
+       bits, a read returns the wrong column.
+     - high, if built that way
+     - None needed in the design, which has none of these. Each case is a
+       directed test.
+     - runs ``ahead``, ``conflict``, ``backpressure``, ``bist`` and
+       ``errors``

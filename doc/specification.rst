@@ -144,10 +144,10 @@ writes only two of its banks. Per-bank arbiters would not work here. With a
 priority that moves bank by bank, ``rd_full0`` can end up holding banks 1 to 3
 of a set while ``rd_full1`` holds bank 0, and both wait for ever.
 
-Fill writes wait in a write buffer of four entries for each set, and
+Fill writes wait in a write buffer of two entries for each set, and
 ``fill_tready`` falls while the buffer that the next beat needs is full. The
-fill wins its set when that buffer holds two or more entries or when its
-oldest entry has waited 4 cycles, and otherwise takes only cycles that no read
+fill wins its set when that buffer is full or when its oldest entry has
+waited 4 cycles, and otherwise takes only cycles that no read
 wants. Reads therefore never starve the fill, and the fill never holds off a
 read for long. When both full-resolution ports want the same set, one
 priority bit per set gives the cycle to the port that lost the last such
@@ -261,7 +261,10 @@ changes, and the March leaves the banks holding a pattern that no slot
 describes. Each bank therefore drives its ``A_BIST_*`` pins from the same
 address, data and enable registers as its functional pins, with the register
 inputs switched to the BIST engine, and ``A_BIST_EN`` from a register of its
-own. ``A_CLK`` and ``A_BIST_CLK`` come from the same gated clock.
+own. ``A_CLK`` and ``A_BIST_CLK`` come from the same gated clock, which runs only
+in cycles with an operation. The macro selects between its two clock pins
+with ``A_BIST_EN``, so the select changes while both pins are low and the
+idle cycles around the change are cycles of time without an edge.
 
 Entry and exit follow a fixed sequence, counted at the macro pins:
 
@@ -299,7 +302,10 @@ Register ring
 -------------
 
 The ring node is byte-wide and adds one ring cycle to every byte that passes
-through it. It parses the four-byte packets of the interface description,
+through it. The hop byte follows the command byte, so the node sets the
+command's bit 7 on its way out in the same cycle as the hop byte arrives.
+That one bit is a short path from ``cfg_in_data`` to ``cfg_out_data[7]``,
+which fits the 8 ns budgets at both ends of a 20 ns cycle. It parses the four-byte packets of the interface description,
 serves the packets addressed to it and forwards the rest. The registers live
 in the ring domain. ``start``, ``checkerboard`` and ``clear`` reach the core
 through two-flop synchronizers. Single status bits (``busy``, ``done``,
@@ -400,7 +406,11 @@ Chains and bypass
 
 There are 16 chains in 4 groups of 4, chain ``k`` in group ``k div 4``,
 balanced within 5%. Units go to groups by the group clock that they use, and the
-reconstruction pipeline's lanes are spread to balance the rest.
+reconstruction pipeline's lanes are spread to balance the rest. The first
+placement scans 5,286 flops as 1,336, 1,322, 1,327 and 1,301 a group, with
+chains of 325 to 334 flops (2.8% apart). Nine flops stay out of the chains:
+the four ``test_clk`` registers, ``scan_frame`` and the four flops of the two
+reset synchronizers.
 
 In test mode every SRAM clock is stopped and each read-data register loads a
 bypass value made by XOR-ing the bank's address and write-data registers, so
@@ -544,7 +554,11 @@ The core is sized for 52% utilization of cells and macros. The macros take
 1.04 mm² (8 x 93,181 um² and 6 x 49,488 um²). The cells are estimated at
 0.45 mm² after layout, from the unit estimate below. The sum, 1.49 mm², at 52%
 needs 2.87 mm², which at 1.8:1 is 2273 by 1263 um, rounded to 2270 by 1260
-um. These cell figures are estimates, and the first synthesis replaces them.
+um. These were the plan's estimates. The first synthesis measured 0.452
+mm² of cells, so the floorplan stage computes 2274.2 by 1262.5 um (52.0%)
+and the two gaps come out at 144 um instead of 120. The macro row stops
+fitting below about 0.39 mm² of cells, and the floorplan stage then warns
+and widens the core.
 
 A macro row is two 256x64 macros, one 256x32 and two gaps, 2 x 784.48 + 416.64
 + 2 x 120 = 2225.6 um, which leaves 22.2 um on each side for the 20 um halo.
@@ -620,8 +634,14 @@ clocking and test control    30           60
 total                        about 4,650  about 6,500
 ===========================  ===========  ===========
 
-That is about 11,000 cells at synthesis and 15,000 to 17,000 after the clock
-tree and repair. Nothing is added to reach a size.
+That was about 11,000 cells at synthesis and 15,000 to 17,000 after the
+clock tree and repair. The first synthesis counted 26,857 cells, 5,295 of
+them flops and 72 clock gates, and placement with scan, ties and repair
+buffers brings that to 36,419. The estimate was low mainly because
+IHP's flops need a tie cell where there is no reset and because the wide
+multiplexers of the ports and banks map to many small cells. The planned
+size is therefore about 27,000 cells at synthesis, against the
+requirement's about 30,000. Nothing is added to reach a size.
 
 Hold buffers must stay under 10% of the cell area, about 45,000 um² or some
 2,700 delay cells of 16.3 um². The early macro clock brings the expected
@@ -635,4 +655,6 @@ the requirements accept 7 or 8. The map above needs an even count, because
 it splits the banks into two sets by row parity. Seven banks would need
 another map, with more conflicts between the two full ports, so 7 is designed
 only if the first synthesis shows that 7 banks are nearer the planned size
-than 8.
+than 8. With 8 banks the block has 26,857 cells, already under the planned
+30,000, and 7 banks would only move it further away, so the count stays at
+8.
