@@ -166,6 +166,7 @@ package sws_ref_pkg;
     int  beat;
     int  received;
     int  base [PORT_COUNT];
+    int  held_column;
     request_t pending [PORT_COUNT][$];
 
     // Error bits and the ones that cannot be predicted
@@ -192,6 +193,7 @@ package sws_ref_pkg;
       loading = 1'b0;
       beat = 0;
       received = 0;
+      held_column = -1;
       clear = 1'b0;
       status_errors = '0;
       status_unknown = '0;
@@ -211,13 +213,15 @@ package sws_ref_pkg;
       end
     endfunction
 
-    // Oldest column that the window still holds
+    // Oldest column that the window still holds. A test that knows a queued request
+    // still holds an older column sets held_column for as long as it knows.
     function int oldest();
       int column;
       column = received;
       for (int p = 0; p < PORT_COUNT; p++) begin
         if (base[p] < column) column = base[p];
       end
+      if (held_column >= 0 && held_column < column) column = held_column;
       return column;
     endfunction
 
@@ -247,6 +251,7 @@ package sws_ref_pkg;
       restart_tail = 0;
       loading = 1'b0;
       beat = 0;
+      held_column = -1;
       for (int p = 0; p < PORT_COUNT; p++) begin
         foreach (pending[p][i]) pending[p][i].zero_allowed = 1'b1;
       end

@@ -288,6 +288,13 @@ module sws_tb;
   longint column_complete_edge;
   longint column_first_accepts [PORT_COUNT];
   longint column_complete_accepts [PORT_COUNT];
+  longint column_start_edge [STORE_COLUMNS];
+  longint column_end_edge [STORE_COLUMNS];
+  longint last_response_edge [PORT_COUNT];
+  bit     log_responses;
+  int     logged_port [$];
+  longint logged_edge [$];
+  bit     logged_zero [$];
   bit     record_readiness;
   bit     bist_may_hold;
   longint bist_release_edge;
@@ -315,6 +322,12 @@ module sws_tb;
     longint latency;
     message = model.check_response(p, rsp_data[p], request);
     response_count[p]++;
+    last_response_edge[p] = core_edge;
+    if (log_responses) begin
+      logged_port.push_back(p);
+      logged_edge.push_back(core_edge);
+      logged_zero.push_back(rsp_data[p] == '0);
+    end
     latency = core_edge - request.accept_edge;
     if (message != "") begin
       fail($sformatf("%s response: %s (accepted at edge %0d, answered at edge %0d)", port_name(p), message,
@@ -428,10 +441,12 @@ module sws_tb;
         if (trace && (outcome & ~FILL_TAKEN)) note($sformatf("fill beat outcome %0d, received %0d", outcome, model.received));
       if (outcome & FILL_FIRST) begin
         column_first_edge = core_edge;
+        column_start_edge[model.received % STORE_COLUMNS] = core_edge;
         for (int p = 0; p < PORT_COUNT; p++) column_first_accepts[p] = accept_count[p];
       end
       if (outcome & FILL_COMPLETE) begin
         column_complete_edge = core_edge;
+        column_end_edge[(model.received - 1) % STORE_COLUMNS] = core_edge;
         for (int p = 0; p < PORT_COUNT; p++) column_complete_accepts[p] = accept_count[p];
       end
       if (outcome & FILL_RESTART_END) begin
@@ -1100,6 +1115,12 @@ module sws_tb;
     ring_acquire();
     @(posedge ring_clk);
     #(ring_period * 0.36);
+    ring_reset_hold(cycles);
+    if (release_lock) ring_lock = 1'b0;
+  endtask
+
+  // Asserts the ring reset at once; the caller holds the ring lock
+  task automatic ring_reset_hold(int cycles);
     ring_rst_n = 1'b0;
     shadow_defaults();
     model.ring_reset();
@@ -1110,7 +1131,6 @@ module sws_tb;
     repeat (cycles) @(posedge ring_clk);
     #(ring_period * 0.55);
     ring_rst_n = 1'b1;
-    if (release_lock) ring_lock = 1'b0;
   endtask
 
   task automatic power_on_reset();
@@ -1167,6 +1187,21 @@ module sws_tb;
       fail($sformatf("ports still busy after %0d cycles: %s", limit, what));
       dump_state();
     end
+  endtask
+
+  // Every port has driven its queued commands, answered or not
+  task automatic wait_commands_sent(int limit, string what);
+    int cycles;
+    bit sent;
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      cycles++;
+      sent = 1'b1;
+      for (int p = 0; p < PORT_COUNT; p++) sent &= port_queue[p].size() == 0;
+    end while (!sent && cycles < limit);
+    if (!sent) fail($sformatf("commands still queued after %0d cycles: %s", limit, what));
+    wait_core(2);
   endtask
 
   task automatic wait_fill_idle(int limit, string what);
@@ -1231,7 +1266,7 @@ module sws_tb;
     for (int p = 0; p < PORT_COUNT; p++) begin
       engine_reads[p] = reads;
       engine_habit[p] = p % 2;
-      engine_base[p] = model.base[p];
+      engine_base[p] = model.ports_in_restart() ? 0 : model.base[p];
       engine_stop[p] = stop_after < 0 ? -1 : engine_base[p] + stop_after;
       engine_hold[p] = 0;
       engine_pause[p] = 0;
@@ -1486,6 +1521,37 @@ module sws_tb;
     if (model.port_errors != 0 || model.status_errors != 0) fail("the workload raised error bits");
   endtask
 
+  // A read queued at base 0 keeps column 0 after its port has released it. The window's
+  // oldest column therefore stays 0 for the release limit, and slot 0 takes column 10 only
+  // after the read has been issued.
+  task automatic queued_read_holds_column();
+    fill_row_start(SLOT_COUNT + 1);
+    wait_restart_end(2000, "held column row start");
+    for (int p = PORT_FULL1; p < PORT_COUNT; p++) port_release(p);
+    port_read(PORT_FULL0, 0, 0);
+    port_release(PORT_FULL0);
+    wait_commands_sent(100, "releases of column 0");
+    if (model.received != 0 || model.pending[PORT_FULL0].size() != 1) fail("the read of columns 0 and 1 was not queued while column 0 loaded");
+    model.held_column = 0;
+
+    // Column 0 written at every level, then the half port runs to the limit
+    wait_received(1, 400, "column 0");
+    wait_core(24);
+    port_release(PORT_HALF, RELEASE_LIMIT);
+    wait_commands_sent(100, "releases up to the limit");
+    if (model.pending[PORT_FULL0].size() != 1) fail("the read of columns 0 and 1 was answered before column 1 arrived");
+    model.held_column = -1;
+
+    wait_ports_idle(400, "read that holds column 0");
+    wait_received(SLOT_COUNT + 1, 2000, "column 10 into slot 0");
+    if (column_start_edge[SLOT_COUNT] <= last_response_edge[PORT_FULL0] - 5) begin
+      fail($sformatf("column 10 entered slot 0 at edge %0d, before the read of column 0 answered at edge %0d was issued",
+                     column_start_edge[SLOT_COUNT], last_response_edge[PORT_FULL0]));
+    end
+    check_error_registers("after a queued read held column 0");
+    core_reset_pulse(4);
+  endtask
+
   // Both full ports on one bank set or on both, with and without the fill
   task automatic test_conflict();
     int target;
@@ -1495,6 +1561,7 @@ module sws_tb;
     longint start_count [2];
     longint taken [2];
 
+    queued_read_holds_column();
     row_from_restart(10, "conflict row start");
     progress_limit[PORT_FULL0] = 64;
     progress_limit[PORT_FULL1] = 64;
@@ -1627,6 +1694,52 @@ module sws_tb;
     wait_ports_idle(3000, "hammering with the fill");
     fill_stop(400);
     check_error_registers("after the conflicts");
+    write_urgency();
+  endtask
+
+  // full0 reads the odd set every cycle while the fill sends a few rows. Every write that the
+  // reads delay costs the stream one response slot. Rows 1 and 3 fill the odd buffer, so row 1
+  // goes at once and row 3 after waiting 4 cycles. Row 5 alone also goes after 4 cycles,
+  // while the reads still run.
+  task automatic write_urgency();
+    int unsigned serial;
+    int first_rows [2] = '{4, 2};
+    int first;
+    int missing [$];
+
+    fill_flush();
+    core_reset_pulse(4);
+    row_from_restart(WINDOW_COLUMNS, "write urgency row start");
+    wait_core(20);
+    serial = new_serial();
+    first = 0;
+    for (int part = 0; part < 2; part++) begin
+      logged_port.delete();
+      logged_edge.delete();
+      logged_zero.delete();
+      log_responses = 1'b1;
+      for (int i = 0; i < 80; i++) port_read(PORT_FULL0, random_below(x_limit(PORT_FULL0) + 1), 2 * random_below(40) + 1);
+      wait_core(30);
+      fill_part(serial, first, first_rows[part], COLUMN_ROWS, 1'b0, COLUMN_ROWS - 1);
+      first += first_rows[part];
+      wait_ports_idle(400, "reads against single writes");
+      log_responses = 1'b0;
+
+      missing.delete();
+      for (int i = 1; i < logged_edge.size(); i++) begin
+        for (longint slot = logged_edge[i - 1] + 1; slot < logged_edge[i]; slot++) missing.push_back(int'(slot));
+      end
+      if (part == 0 && (missing.size() != 2 || missing[1] - missing[0] != 4)) begin
+        fail($sformatf("two odd rows in the buffer cost the read stream %0d slots %p, 2 slots 4 cycles apart expected",
+                       missing.size(), missing));
+      end
+      if (part == 1 && missing.size() != 1) begin
+        fail($sformatf("one odd row in the buffer cost the read stream %0d slots %p, 1 expected", missing.size(), missing));
+      end
+    end
+    fill_part(serial, first, COLUMN_ROWS - first, COLUMN_ROWS, 1'b0, COLUMN_ROWS - 1);
+    wait_received(WINDOW_COLUMNS + 1, 400, "column after the urgency reads");
+    check_error_registers("after the urgency reads");
   endtask
 
   // Gaps, a full window, stopping engines; no beat lost or doubled
@@ -1682,11 +1795,96 @@ module sws_tb;
     if (model.beats_dropped != 0) fail($sformatf("%0d beats were dropped outside a restart", model.beats_dropped));
     fill_gap_percent = 0;
     check_error_registers("after backpressure");
+    read_after_last_beat();
+  endtask
+
+  // Reads of a column that has just arrived wait until it is written at their level, so they
+  // never see the slot's old rows. A full port offers its read the cycle after the last beat
+  // is taken while the other full port keeps the set busy. The half and quarter ports send one
+  // read of column 0 a few cycles after the last beat, which holds their set for a cycle as
+  // the last row's write comes up, and the read of the new column right behind it.
+  task automatic read_after_last_beat();
+    int reader [9] = '{-1, -1, PORT_FULL0, PORT_FULL1, PORT_HALF, PORT_HALF, PORT_QUARTER, PORT_QUARTER, PORT_QUARTER};
+    int pause [9] = '{0, 0, 0, 0, 1, 2, 1, 2, 3};
+    int p;
+
+    fill_flush();
+    core_reset_pulse(4);
+    fill_row_start(9);
+    for (int column = 0; column < 9; column++) begin
+      p = reader[column];
+      wait_beat_taken(68, column);
+      if (p == PORT_FULL0 || p == PORT_FULL1) begin
+        for (int i = 0; i < 40; i++) port_read(1 - p, random_below(9), 2 * random_below(40) + 1);
+      end
+      wait_beat_taken(COLUMN_ROWS - 1, column);
+      if (p > PORT_FULL1) begin
+        port_idle(p, pause[column]);
+        port_read(p, 0, random_below(y_limit(p) + 1));
+      end
+      if (p >= 0) port_read(p, column * level_width(port_level(p)) - (p <= PORT_FULL1 ? 8 : 0), y_limit(p));
+    end
+    wait_ports_idle(400, "reads of just-completed columns");
+    check_error_registers("after reads of just-completed columns");
+  endtask
+
+  // Returns at the sample before the edge that takes the given row of a column
+  task automatic wait_beat_taken(int row, int column);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(core_sample);
+      cycles++;
+    end while (!(fill_tvalid && fill_tready === 1'b1 && rd_restart === 1'b0 && fill_queue.size() > 0 && fill_queue[0].row == row)
+               && cycles < 2000);
+    if (cycles >= 2000) fail($sformatf("row %0d of column %0d was not taken", row, column));
+  endtask
+
+  // The holder keeps the oldest column while every other port, two columns ahead, reads
+  // relative column 8. That column's slot still holds the holder's column, so the reads wait
+  // until the holder releases and the new column is written.
+  task automatic slot_reuse_round(int holder);
+    int target;
+    longint answered [PORT_COUNT];
+
+    target = model.base[holder] + SLOT_COUNT;
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      if (p != holder) port_release(p, model.base[holder] + 2 - model.base[p]);
+    end
+    wait_ports_idle(200, "releases before the slot reuse");
+    for (int c = model.received; c < target; c++) fill_column();
+    wait_received(target, 2000, "window before the slot reuse");
+
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      answered[p] = response_count[p];
+      if (p != holder) port_read(p, x_limit(p), random_below(y_limit(p) + 1));
+    end
+    fill_column();
+    wait_core(200);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      if (response_count[p] != answered[p]) fail($sformatf("%s answered a read of column %0d before it arrived", port_name(p), target));
+    end
+    if (model.received != target || model.loading) fail($sformatf("column %0d entered a slot that was still held", target));
+
+    port_release(holder);
+    wait_received(target + 1, 1000, "column into the released slot");
+    wait_ports_idle(400, "reads of the reused slot");
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      if (p != holder && last_response_edge[p] <= column_end_edge[target % STORE_COLUMNS]) begin
+        fail($sformatf("%s answered at edge %0d, before column %0d was complete at edge %0d", port_name(p),
+                       last_response_edge[p], target, column_end_edge[target % STORE_COLUMNS]));
+      end
+    end
   endtask
 
   // A port two macroblocks ahead across a row start, and ports that release the end of a
   // row before it arrives
   task automatic test_ahead();
+    row_from_restart(SLOT_COUNT, "slot reuse row start");
+    slot_reuse_round(PORT_FULL1);
+    slot_reuse_round(PORT_FULL0);
+    core_reset_pulse(4);
+
     fill_row_columns = 128;
     fill_auto = 1'b1;
     engines_setup(3, 120, ROW_END);
@@ -1819,6 +2017,49 @@ module sws_tb;
     for (int p = 0; p < PORT_COUNT; p++) random_reads(p, 30);
     wait_ports_idle(2000, "reads after the abort");
     check_error_registers("after the BIST runs");
+    bist_start_after_issue();
+  endtask
+
+  // One read issued every cycle while a checkerboard run starts. The reads issued before the
+  // restart begins at edge R-1 answer by edge R+3 with their data, and the queued ones answer
+  // with zeros from edge R+5. A bank handed to the BIST under an issued read would return
+  // another word.
+  task automatic bist_start_after_issue();
+    logic [7:0] status;
+    longint rise;
+    int in_flight;
+
+    logged_port.delete();
+    logged_edge.delete();
+    logged_zero.delete();
+    log_responses = 1'b1;
+    for (int i = 0; i < 300; i++) port_read(PORT_FULL0, random_below(x_limit(PORT_FULL0) + 1), random_below(COLUMN_ROWS));
+    wait_core(10);
+    restart_rise_allowed = 1'b1;
+    ring_write(REG_BIST_CTRL, 8'h03);
+    bist_wait_busy(400, "run started under reads");
+    port_flush(PORT_FULL0);
+    rise = restart_begin_edge;
+    bist_poll(status, 200, "run started under reads");
+    bist_expect_results(8'h02, "run started under reads");
+    if (restart_rise_allowed) fail("no window restart around the run started under reads");
+    restart_rise_allowed = 1'b0;
+    wait_ports_idle(400, "reads around the run");
+    log_responses = 1'b0;
+
+    in_flight = 0;
+    foreach (logged_edge[i]) begin
+      if (logged_port[i] != PORT_FULL0) continue;
+      if (logged_edge[i] <= rise + 3 && logged_zero[i]) fail($sformatf("a read issued before the restart answered zero at edge %0d (restart seen at %0d)", logged_edge[i], rise));
+      if (logged_edge[i] >= rise + 5 && !logged_zero[i]) fail($sformatf("a queued read answered with data at edge %0d (restart seen at %0d)", logged_edge[i], rise));
+      if (logged_edge[i] >= rise && logged_edge[i] <= rise + 3) in_flight++;
+    end
+    if (in_flight == 0) fail("no read was in flight when the run started");
+
+    ring_write(REG_BIST_CTRL, 8'h00);
+    row_from_restart(10, "row after the run under reads");
+    for (int p = 0; p < PORT_COUNT; p++) random_reads(p, 20);
+    wait_ports_idle(2000, "reads after the run under reads");
   endtask
 
   // Framing errors, a core reset inside a column, and the restart of a loaded window
@@ -2065,6 +2306,36 @@ module sws_tb;
     wait_ports_idle(2000, "reads after the ring reset");
     ring_expect(REG_BIST_STATUS, 8'h00, 8'h0F, "after a ring reset");
     check_error_registers("end of the ring reset test");
+
+    // Ring resets timed from the start: the run is cut while it drains, while the banks
+    // are set up and while A_BIST_EN rises
+    bist_cut_early(1, "run cut while draining");
+    bist_cut_early(4, "run cut while setting up");
+    bist_cut_early(5, "run cut while enabling");
+  endtask
+
+  // The reset comes core_edges core edges after the ring edge that follows the start write
+  task automatic bist_cut_early(int core_edges, string what);
+    restart_rise_allowed = 1'b1;
+    fork
+      ring_write(REG_BIST_CTRL, 8'h01);
+      begin
+        wait (shadow_bist_ctrl[0] === 1'b1);
+        repeat (2) @(posedge ring_clk);
+        repeat (core_edges) @(posedge core_clk);
+        #(core_period * 0.3);
+        ring_acquire();
+        ring_reset_hold(3);
+        ring_lock = 1'b0;
+      end
+    join
+    ring_wait(RING_DEAD_EDGES + 10);
+    if (restart_rise_allowed) fail($sformatf("no window restart: %s", what));
+    restart_rise_allowed = 1'b0;
+    ring_expect(REG_BIST_STATUS, 8'h00, 8'h0F, what);
+    row_from_restart(10, what);
+    for (int p = 0; p < PORT_COUNT; p++) random_reads(p, 10);
+    wait_ports_idle(2000, what);
   endtask
 
   // Release limit, ranges, request and release at one edge, clear
@@ -2142,6 +2413,33 @@ module sws_tb;
     wait_ports_idle(100, "error after clear");
     check_error_registers("error raised after clear");
     if (model.port_errors != 8'h40) fail("the model did not see the last range error alone");
+    release_limit_far_read();
+  endtask
+
+  // A port at the release limit reads relative column 8, so columns 25 and 26. Their slots
+  // hold columns 5 and 6, and the reads wait until the new columns are written there.
+  task automatic release_limit_far_read();
+    longint answered;
+
+    core_reset_pulse(4);
+    row_from_restart(SLOT_COUNT, "far read row start");
+    port_release(PORT_FULL0, RELEASE_LIMIT + 1);
+    wait_ports_idle(100, "releases to the limit");
+    if (model.base[PORT_FULL0] != RELEASE_LIMIT) fail($sformatf("full0 base is %0d after its releases", model.base[PORT_FULL0]));
+    answered = response_count[PORT_FULL0];
+    port_read(PORT_FULL0, x_limit(PORT_FULL0), 33);
+    port_read(PORT_FULL0, 0, 34);
+    wait_core(200);
+    if (response_count[PORT_FULL0] != answered) fail("full0 answered a read of columns 25 and 26 before they arrived");
+
+    for (int p = PORT_FULL1; p < PORT_COUNT; p++) port_release(p, RELEASE_LIMIT - 1);
+    for (int c = SLOT_COUNT; c < RELEASE_LIMIT + WINDOW_COLUMNS; c++) fill_column();
+    wait_received(RELEASE_LIMIT + WINDOW_COLUMNS, 4000, "columns up to 26");
+    wait_ports_idle(400, "far reads");
+    if (last_response_edge[PORT_FULL0] <= column_end_edge[RELEASE_LIMIT + WINDOW_COLUMNS - 1]) begin
+      fail("full0 answered before column 26 was complete");
+    end
+    check_error_registers("after the far reads");
   endtask
 
   // Registers, forwarding and framing of the ring
@@ -2404,6 +2702,7 @@ module sws_tb;
       response_count[p] = 0;
       last_latency[p] = 0;
       probe_edge[p] = 0;
+      last_response_edge[p] = 0;
       expect_latency[p] = 0;
       drive_tag[p] = TAG_NONE;
       barrier_arrived[p] = 1'b0;
@@ -2416,6 +2715,11 @@ module sws_tb;
       for (int t = 0; t < 256; t++) tag_latency[p][t] = -1;
     end
     for (int p = 0; p <= PORT_COUNT; p++) ready_rise_edge[p] = -1;
+    for (int c = 0; c < STORE_COLUMNS; c++) begin
+      column_start_edge[c] = -1;
+      column_end_edge[c] = -1;
+    end
+    log_responses = 1'b0;
     foreach (barrier_arrivals[i]) begin
       barrier_arrivals[i] = 0;
       barrier_complete_edge[i] = 0;
