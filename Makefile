@@ -23,7 +23,7 @@ tests:
 	bash tests/run_bist_fault.sh
 
 signoff-function:
-	signoff run signoff/sws.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/sws.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
 	bash tools/ci.sh

@@ -42,7 +42,7 @@ check_verdict() {
 
 # function checks in the background while the flow runs
 start=$SECONDS
-( signoff_step signoff/sws.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci_function \
+( signoff_step signoff/sws.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
     > build/ci/function.log 2>&1 && check_verdict build/ci/function.log ) &
 function_pid=$!
 

@@ -29,6 +29,8 @@ the full sign-off run are open (see "Open" below).
 | core clock | 7.5 ns | placed WNS -0.261 ns, TNS -0.356 ns (func, slow corner) | run P3, commit 42f0c7f |
 | placed timing target | WNS no worse than -0.375 ns | met | run P3 |
 | shift and capture timing (placed) | met | +2.41 ns and +3.96 ns | run P3 |
+| coverage | 90% of lines and branches | 97.0% and 96.0% | sign-off coverage, commit 2fda07a |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 and 16 | sign-off mutants, commit 2fda07a |
 | size | about 30,000 cells planned | 26,857 at synthesis, 36,419 placed | run P3 |
 | starting utilization | 52% | 52.0% | run P3 |
 | aspect ratio | 1.8:1, long side east-west | 1.801 (2274.2 x 1262.5 um) | run P3 |
@@ -50,7 +52,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/sws.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/sws.toml --only lock,design,bench,coverage,mutants`, the
 flow from synthesis through detailed placement with the floorplan and scan
 check and the placed timing in every mode, the clocking and BIST fault tests,
 the flow's own fault cases, and `signoff run --early` on the placed database.
@@ -89,4 +91,5 @@ Each flow stage is redone only when the content of its inputs changes.
 - The own scripts for shift-edge separation, hold-buffer area, shift-mode IR
   drop, the final-netlist chain shift and the shift-capture-shift simulation
   need the routed netlist and are not written yet.
-- Coverage is not yet in CI; the RTL is not frozen.
+- The RTL is not frozen yet, because the two limiting placed paths call for
+  RTL changes (see `runs/placement.rst`).
