@@ -54,6 +54,8 @@ count function $? $((SECONDS - start))
 step clocking bash tests/run_clocking.sh
 step bist_fault bash tests/run_bist_fault.sh
 step floorplan_faults make --no-print-directory flow-faults
+step four_state bash tests/run_four_state.sh build/flow/3_5_place_dp.odb
+step scan_shift bash tests/run_scan_shift.sh build/flow/3_5_place_dp.odb
 
 start=$SECONDS
 signoff_step signoff/sws.toml --early build/flow/3_5_place_dp.odb --out build/signoff/ci_early > build/ci/early.log 2>&1 \
