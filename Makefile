@@ -28,7 +28,7 @@ signoff-function:
 ci:
 	bash tools/ci.sh
 
-signoff: place
+signoff: final
 	signoff run signoff/sws.toml -j $(SIGNOFF_THREADS)
 
 clean:

@@ -1,4 +1,4 @@
-# Synthesis through placement
+# Synthesis through routing
 #
 # Each stage reruns when the content of its inputs changes. A stage's .hash file holds
 # the checksums of its inputs and is rewritten only when they differ, so a touched but
@@ -20,11 +20,14 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(abspath $(FLOW_BUILD))/results \
 	NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place flow-ci flow-check flow-faults flow-timing flow-early flow-image FORCE
+.PHONY: synth floorplan place cts route final flow-clocks flow-final-checks flow-ci flow-check flow-faults flow-timing flow-early flow-image FORCE
 
 synth: $(FLOW_BUILD)/results/1_synth.v
 floorplan: $(FLOW_BUILD)/2_4_pdn.odb
 place: $(FLOW_BUILD)/3_5_place_dp.odb
+cts: $(FLOW_BUILD)/4_1_cts.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/final.gds
 
 # CI: placed database, its checks, the checks' own faults and the early sign-off
 flow-ci: flow-check flow-faults flow-timing flow-early flow-image
@@ -75,6 +78,64 @@ $(FLOW_BUILD)/3_3_place_gp.odb: $(FLOW_BUILD)/3_3_place_gp.hash
 $(eval $(call stamp,3_5_place_dp,$(FLOW_BUILD)/3_3_place_gp.odb flow/load.tcl flow/detail_place.tcl $(FLOW_SDC)))
 $(FLOW_BUILD)/3_5_place_dp.odb: $(FLOW_BUILD)/3_5_place_dp.hash
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/3_5_place_dp.log flow/detail_place.tcl
+
+# Clock tree and routing
+# Each run is held to FLOW_CPUS when that names a CPU list for taskset.
+FLOW_CPUS ?=
+FLOW_PIN = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
+FLOW_PINNED_OPENROAD = NUM_CORES=$(FLOW_THREADS) FLOW_BUILD=$(FLOW_BUILD) $(FLOW_PIN) openroad -no_init -exit -threads $(FLOW_THREADS)
+
+$(eval $(call stamp,4_1_cts,$(FLOW_BUILD)/3_5_place_dp.odb flow/load.tcl flow/cts.tcl flow/clock_taps.tcl $(FLOW_SDC)))
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/4_1_cts.hash
+	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/4_1_cts.log flow/cts.tcl
+
+$(eval $(call stamp,5_1_grt,$(FLOW_BUILD)/4_1_cts.odb flow/load.tcl flow/global_route.tcl $(FLOW_SDC)))
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
+	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_1_grt.log flow/global_route.tcl
+
+$(eval $(call stamp,5_2_route,$(FLOW_BUILD)/5_1_grt.odb flow/load.tcl flow/detail_route.tcl))
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
+	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_route.log flow/detail_route.tcl
+
+$(eval $(call stamp,final,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/final.tcl))
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash
+	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/final.log flow/final.tcl
+
+# GDS
+# KLayout reads the LEFs named in its technology file relative to the DEF's folder.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/lef/$(sram).lef)
+FLOW_GDS = $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(FLOW_SRAMS),$(FLOW_SRAM_DIR)/gds/$(sram).gds)
+
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_PLATFORM)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD) --map-files $(FLOW_PLATFORM)/sg13g2.map
+
+# The SRAM LEFs also describe bit-cell kit cells that the macros' GDS does not hold and the
+# design never places, so those are let through empty as the platform does.
+FLOW_GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=sws -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(FLOW_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(FLOW_BUILD)/logs/final_gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/final_gds.log; exit 1)
+
+# Clock report on a built stage (STAGE=4_1_cts, 5_1_grt, 5_2_route or final)
+STAGE ?= 4_1_cts
+flow-clocks: $(FLOW_BUILD)/$(STAGE).odb
+	STAGE=$(STAGE) $(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/clocks_$(STAGE).log flow/report_clocks.tcl
+
+# Targets that sign-off does not measure, on the final database
+flow-final-checks: $(FLOW_BUILD)/final.odb
+	DB=$(FLOW_BUILD)/final.odb $(FLOW_PINNED_OPENROAD) flow/check_hold_area.tcl
+	for corner in slow fast; do \
+	  DB=$(FLOW_BUILD)/final.odb CORNER=$$corner $(FLOW_PINNED_OPENROAD) flow/check_shift_edges.tcl || exit 1; \
+	done
+	FLOORPLAN=$(FLOW_BUILD)/2_1_floorplan.odb DB=$(FLOW_BUILD)/final.odb $(FLOW_PINNED_OPENROAD) flow/check_utilization.tcl
 
 # Checks on the placed database
 flow-check: $(FLOW_BUILD)/3_5_place_dp.odb
