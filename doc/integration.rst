@@ -186,8 +186,9 @@ level. The hand-off GDS contains the macros' layouts.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into
-``build/handoff/``:
+The views below are planned, built from the routed database into
+``build/handoff/``. The block is not routed yet, so none of them exists and
+the Makefile has no target for them so far.
 
 .. list-table::
    :header-rows: 1

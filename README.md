@@ -15,9 +15,11 @@ The picture is the placed block of run P3 (commit 42f0c7f), drawn by
 even-row and odd-row banks with the corridor between them, and the fill,
 decimators, quarter banks, BIST and ring in the south band.
 
-**Status: not signed off.** The block is placed on its floorplan with
-functional setup inside the placement target. Clock tree, routing, GDS and
-the full sign-off run are open (see "Open" below).
+**Status: not signed off, not routed.** The block is placed on its floorplan
+with functional setup inside the placement target, and its clock tree is
+built. Global routing leaves 2,021 overflows over the macro rows, so there is
+no routed database, GDS or whole sign-off run yet. Every miss stands in
+`signoff/pending` with its figure (see "Open" below).
 
 ## Targets and results
 
@@ -32,13 +34,18 @@ the full sign-off run are open (see "Open" below).
 | coverage | 90% of lines and branches | 97.0% and 96.0% | sign-off coverage, commit 2fda07a |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 and 16 | sign-off mutants, commit 2fda07a |
 | size | about 30,000 cells planned | 26,857 at synthesis, 36,419 placed | run P3 |
+| gate-level scan shift, all 16 chains | every chain shifts and captures | 70 of 70 checks pass, chains of 325 to 334 flops | placed and clock-tree netlists |
 | starting utilization | 52% | 52.0% | run P3 |
 | aspect ratio | 1.8:1, long side east-west | 1.801 (2274.2 x 1262.5 um) | run P3 |
 | scan chains | 16 in 4 groups, balanced within 5% | 325 to 334 flops, 2.8% apart | run P3 |
-| shift edges of two groups | at least 8 ns apart | not measured (no clock tree) | open |
-| hold buffers | under 10% of cell area | not measured | open |
-| static IR drop | under 1.6% at workload power | not measured | open |
-| timing in all four modes, routed, both corners | met | not run | open |
+| timing after the clock tree (func, bist) | met | setup -0.495 ns slow, +0.895 ns fast; hold +0.110 and +0.021 ns | run C5, commit 8c59eb8 |
+| timing after the clock tree (shift, capture) | met | setup met; hold -0.062 ns (shift, fast) and -0.106 ns (capture, fast) | run C5 |
+| macros' clock ahead of bank registers | about 0.8 ns | 0.74 to 0.88 ns (slow) | run C5 |
+| shift edges of two groups | at least 8 ns apart | 8.688 ns (slow), 9.022 ns (fast), at the clock tree | run C5 |
+| hold buffers | under 10% of cell area | 1.26%, at the clock tree | run C5 |
+| global route | no overflow | 2,021 overflows | run G5 |
+| static IR drop | under 1.6% at workload power | not run (no routed database) | open |
+| timing in all four modes, routed, both corners | met | not run (no routed database) | open |
 
 ## Using it
 
@@ -65,6 +72,8 @@ Its last line counts the steps.
 | `make model` | the two Murphi models of the window protocol and their broken variants (outside CI, about 5 minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage, a database per stage under `build/flow/` |
 | `make flow-check` | the floorplan and scan check on the placed database |
+| `make cts`, `make route`, `make final` | the clock tree, routing and the final database and GDS (routing does not complete yet) |
+| `make scan-sim`, `make four-state` | the scan shift simulation of all 16 chains and the four-state simulation, on the placed database or on `DFT_DB` |
 | `make signoff` | the whole sign-off run (fails until the routed database exists) |
 
 Each flow stage is redone only when the content of its inputs changes.
@@ -85,11 +94,25 @@ Each flow stage is redone only when the content of its inputs changes.
 
 ## Open
 
-- Clock tree, routing, antenna repair, GDS and the hand-off views (GDS, LEF,
-  Liberty, netlist, SPEF, SDC) are not built yet, so `make signoff` cannot
-  pass, and no check after placement has run.
-- The own scripts for shift-edge separation, hold-buffer area, shift-mode IR
-  drop, the final-netlist chain shift and the shift-capture-shift simulation
-  need the routed netlist and are not written yet.
+- Routing. Each macro row is crossed by about 1,400 to 1,700 nets against
+  about 1,900 upright tracks in the two bank gaps and on TopMetal1, and global
+  routing leaves 2,021 overflows with 7.25 m of wire and -3.9 ns of estimated
+  setup (`runs/congestion.rst`, `runs/backend.rst`). Three fixes tried on the
+  placement did not remove it. The next one is a change of the plan (fewer
+  wires across the rows, or more upright tracks over the macros) and goes
+  through the design review first.
+- With no routed database, the GDS, the hand-off views (GDS, LEF, Liberty,
+  netlist, SPEF, SDC; there is no `make handoff` yet), DRC, LVS, extraction,
+  power, IR drop and timing on extracted parasitics have not run, and
+  `make signoff` cannot pass. `signoff/pending` lists each item.
+- Timing at the clock tree misses by -0.495 ns (`fill_tuser` to
+  `u_fill.fill_tready`, with about 0.4 ns of derate on a 4 ns tree) and hold
+  by up to -0.106 ns at the fast corner in capture mode.
+- The scan enable's path from its `test_clk` register to the scan flops is
+  held constant by case analysis in every sign-off mode, so only the flow's SDC
+  times it (0.33 ns of hold at the clock tree, estimated). The shift-mode IR
+  drop script is not written yet.
+- The shift simulation and the four-state run have been run on the placed and
+  clock-tree netlists, not on a routed one.
 - The RTL is not frozen yet, because the two limiting placed paths call for
   RTL changes (see `runs/placement.rst`).
