@@ -193,3 +193,15 @@ check needs the routed design.
        directed test.
      - runs ``ahead``, ``conflict``, ``backpressure``, ``bist`` and
        ``errors``
+   * - **A5** The macro rows have too few upright tracks for the wires that
+       cross them.
+     - The plan counted about 850 wires across the busiest row. The placed
+       block has 1,331 to 1,717 nets across each macro row, because the fill's
+       write data reaches every bank and many bank registers sit away from
+       their macros, against about 1,900 upright tracks in the two gaps and
+       on TopMetal1.
+     - high
+     - None yet. Global routing leaves 2,021 overflows; the remedy changes
+       the plan (fewer wires across the rows, or more upright tracks over
+       the macros) and is open.
+     - runs G5 and the congestion record; routing stays in the pending list

@@ -568,7 +568,11 @@ between the halos, about 110,000 um² a deck, for about 720 bank registers and
 their multiplexers. The busiest vertical crossing, at the upper deck's top
 row, carries the read data of both decks and of the quarter banks (704 bits)
 and about 150 address and enable wires. The two gaps have about 1,140 tracks
-on Metal2 and Metal4 (0.42 um pitch), so it uses about 75% of them.
+on Metal2 and Metal4 (0.42 um pitch), so it uses about 75% of them. This
+estimate proved low. The placed block has 1,331 to 1,717 nets across each
+macro row, since the fill's write data reaches every bank and not every bank
+register sits in its channel, and global routing overflows there (finding A5
+of the design review).
 
 Timing budgets
 ~~~~~~~~~~~~~~
