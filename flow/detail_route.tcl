@@ -7,20 +7,18 @@ read_constraints constraints/sws_flow.sdc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Routing
-# The search and repair passes stop after 20. A run that still has markers by then has a
-# cause in the global route or the placement, which more passes do not remove.
+# The search and repair passes stop after five. On run G11's routes each pass took about
+# 15 minutes on 8 threads, and the markers fell from 65,267 to 33,488 and 31,413 over the
+# first three, so twenty passes would not have ended in a working session; the markers
+# left after five are the global route's and the placement's to remove, and are listed.
 file mkdir $build/reports
-detailed_route \
-  -output_drc $build/reports/5_2_route_drc.rpt \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer TopMetal1 \
-  -droute_end_iter 20 \
-  -drc_report_iter_step 5 \
-  -verbose 1
+set route_args [list -output_drc $build/reports/5_2_route_drc.rpt \
+  -droute_end_iter 5 -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
 
 # Antennas
-# Diodes and jumpers went in after global routing. Each further repair here costs another
-# detailed route of the whole block, so the remaining violations are reported instead.
+# A repair here reroutes the touched nets in another five passes over the whole block, so
+# with markers still open it is left for the clean route; the violations are reported.
 check_antennas -report_file $build/reports/5_2_antennas.rpt
 
 # Fill

@@ -20,13 +20,14 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(abspath $(FLOW_BUILD))/results \
 	NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route final handoff flow-shift-ir flow-clocks flow-final-checks flow-ci flow-check flow-faults flow-timing flow-early flow-image FORCE
+.PHONY: synth floorplan place cts route eco final handoff flow-shift-ir flow-clocks flow-final-checks flow-ci flow-check flow-faults flow-timing flow-early flow-image FORCE
 
 synth: $(FLOW_BUILD)/results/1_synth.v
 floorplan: $(FLOW_BUILD)/2_4_pdn.odb
 place: $(FLOW_BUILD)/3_5_place_dp.odb
 cts: $(FLOW_BUILD)/4_1_cts.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/final.gds
 
 # CI: placed database, its checks, the checks' own faults and the early sign-off
@@ -89,13 +90,17 @@ $(eval $(call stamp,4_1_cts,$(FLOW_BUILD)/3_5_place_dp.odb flow/load.tcl flow/ct
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/4_1_cts.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/4_1_cts.log flow/cts.tcl
 
-$(eval $(call stamp,5_1_grt,$(FLOW_BUILD)/4_1_cts.odb flow/load.tcl flow/global_route.tcl $(FLOW_SDC)))
+$(eval $(call stamp,5_1_grt,$(FLOW_BUILD)/4_1_cts.odb flow/load.tcl flow/global_route.tcl flow/clock_route.tcl $(FLOW_SDC)))
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_1_grt.log flow/global_route.tcl
 
 $(eval $(call stamp,5_2_route,$(FLOW_BUILD)/5_1_grt.odb flow/load.tcl flow/detail_route.tcl))
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_route.log flow/detail_route.tcl
+
+$(eval $(call stamp,5_3_eco,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/eco.tcl $(FLOW_SDC)))
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
+	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
 
 $(eval $(call stamp,final,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/final.tcl))
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash

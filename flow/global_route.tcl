@@ -17,12 +17,14 @@ set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0.05
 
 # Routing
-# Overflow is reported and judged after the stage rather than stopping it, so that the
-# congestion map and the database of a run that misses remain for diagnosis.
+# The clock network is routed first and kept (flow/clock_route.tcl). Overflow is reported
+# and judged after the stage rather than stopping it, so that the congestion map and the
+# database of a run that misses remain for diagnosis.
+source flow/clock_route.tcl
 file mkdir $build/reports
 pin_access
-global_route -congestion_iterations 25 -allow_congestion \
-  -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+global_route_clock_first $build/reports/5_1_congestion \
+  -congestion_iterations 25 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -33,8 +35,9 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 # database gets one scripted repair instead, on extracted parasitics.
 
 # Antennas
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-check_placement -verbose
+# Repair here reran the incremental route of about 13,000 nets per pass and had not ended
+# its first pass after an hour (run G10), so antennas are repaired once after detailed
+# routing instead. This check gives the count on the global routes.
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
