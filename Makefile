@@ -13,6 +13,7 @@ SHELL := /bin/bash
 include tb/bench.mk
 include flow/flow.mk
 include model/model.mk
+include tests/dft.mk
 
 SIGNOFF_THREADS ?= 8
 

@@ -191,6 +191,11 @@ Hand-off views
 holds its corner alone, from the functional constraints without their
 driving cells, so that the top adds its own drivers once.
 
+The views were first built from run R12, whose routed database still holds
+7,920 router markers and whose timing was not repaired after the clock tree
+(setup -4.148 ns at the slow corner). They show the block's form and pins
+but are not yet fit to close a top against.
+
 .. list-table::
    :header-rows: 1
 

@@ -7,10 +7,11 @@ read_constraints constraints/sws_flow.sdc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Routing
-# The search and repair passes stop after five. On run G11's routes each pass took about
-# 15 minutes on 8 threads, and the markers fell from 65,267 to 33,488 and 31,413 over the
-# first three, so twenty passes would not have ended in a working session; the markers
-# left after five are the global route's and the placement's to remove, and are listed.
+# Search and repair ends with pass 5 (-droute_end_iter 5 runs passes 0 to 5). On run G11's
+# guides the first passes took 12 to 17 minutes each and left 65,267, 33,488 and 31,413
+# markers, so twenty would not end in a working session. Run R12's six passes left 7,920,
+# nearly all Metal5 shorts over the middle pairs of banks: those are the global route's and
+# the floorplan's to remove, and are listed as misses.
 file mkdir $build/reports
 set route_args [list -output_drc $build/reports/5_2_route_drc.rpt \
   -droute_end_iter 5 -drc_report_iter_step 5 -verbose 1]

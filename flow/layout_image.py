@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""Picture of a placed database, cells coloured by unit.
+"""Picture of a placed or routed database, cells coloured by unit.
 
 Run as: python3 flow/layout_image.py build/flow/3_5_place_dp.odb build/flow/placed.png
+or, with the detailed router's markers drawn over it in white,
+        python3 flow/layout_image.py build/flow/final.odb routed.png build/flow/reports/5_2_route_drc.rpt
+Fill cells are left out.
 """
 
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -36,6 +40,8 @@ def dump(database, listing):
         out.write(f"die 0 {die.xMin() / dbu} {die.yMin() / dbu} {die.xMax() / dbu} {die.yMax() / dbu}\n")
         for inst in block.getInsts():
             box = inst.getBBox()
+            if inst.getMaster().getName().startswith("sg13g2_fill"):
+                continue
             if inst.getMaster().isBlock():
                 kind, colour = "macro", MACRO
             else:
@@ -52,6 +58,19 @@ def dump(database, listing):
                 for box in bpin.getBoxes():
                     grow = 0 if kind == "supply" else 3 * dbu
                     out.write(f"{kind} 0 {(box.xMin() - grow) / dbu} {(box.yMin() - grow) / dbu} {(box.xMax() + grow) / dbu} {(box.yMax() + grow) / dbu}\n")
+
+
+def markers(report, listing):
+    """Append the router's markers, each grown to 3 um so that it shows at this scale."""
+    text = open(report).read()
+    found = re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text)
+    if text.count("violation type:") != len(found):
+        raise SystemExit(f"{report}: {text.count('violation type:')} markers but {len(found)} boxes read")
+    with open(listing, "a") as out:
+        for x1, y1, x2, y2 in found:
+            x, y = (float(x1) + float(x2)) / 2, (float(y1) + float(y2)) / 2
+            out.write(f"marker 0 {x - 1.5} {y - 1.5} {x + 1.5} {y + 1.5}\n")
+    return len(found)
 
 
 def render(listing, picture):
@@ -73,8 +92,9 @@ def render(listing, picture):
         top.shapes(layout.layer(numbers[key], 0)).insert(pya.DBox(x1, y1, x2, y2))
     view.cellview(index).cell = top
     styles = {"die": (0x808080, 0x000000, 1), "macro": (0x8090a0, MACRO, 0), "blockage": (0xffa040, 0xffa040, 9),
-              "pin": (0xff2020, 0xff2020, 0), "supply": (0xffffff, 0xffffff, 0)}
-    rank = {"die": 0, "macro": 1, "blockage": 2, "cell": 3, "pin": 4, "supply": 5}
+              "pin": (0xff2020, 0xff2020, 0), "supply": (0xffffff, 0xffffff, 0),
+              "marker": (0xffffff, 0xffffff, 0)}
+    rank = {"die": 0, "macro": 1, "blockage": 2, "cell": 3, "pin": 4, "supply": 5, "marker": 6}
     view.clear_layers()
     for kind, colour in sorted(numbers, key=lambda key: rank[key[0]]):
         frame, fill, dither = styles.get(kind, (colour, colour, 0))
@@ -90,15 +110,18 @@ def render(listing, picture):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: layout_image.py PLACED.odb PICTURE.png")
+    if len(sys.argv) not in (3, 4):
+        print("usage: layout_image.py DATABASE.odb PICTURE.png [ROUTER_MARKERS.rpt]")
         return 2
-    database, picture = (os.path.abspath(path) for path in sys.argv[1:])
+    database, picture = (os.path.abspath(path) for path in sys.argv[1:3])
+    report = os.path.abspath(sys.argv[3]) if len(sys.argv) == 4 else None
     with tempfile.TemporaryDirectory() as folder:
         listing = os.path.join(folder, "shapes.txt")
         this = os.path.abspath(__file__)
         subprocess.run(["openroad", "-no_init", "-python", "-exit", this, "--dump", database, listing],
                        check=True, capture_output=True, timeout=600)
+        if report:
+            print(f"{markers(report, listing)} markers drawn")
         subprocess.run(["klayout", "-zz", "-r", this, "-rd", f"listing={listing}", "-rd", f"picture={picture}"],
                        check=True, timeout=600)
     if not os.path.exists(picture):

@@ -168,3 +168,43 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - not kept
      - `floorplan <floorplan.rst>`_
+   * - G11
+     - ef6ed99
+     - global route, clock network first
+     - -2.607 (estimated)
+     - -221.422 (estimated)
+     - -0.150 ns (estimated)
+     - 247
+     - not run
+     - 0.70
+     - `routing <routing.rst>`_
+   * - X11
+     - ef6ed99
+     - experiment on G11: repairs on global-route parasitics, not kept
+     - -0.178 (estimated)
+     - -0.621 (estimated)
+     - -0.031 ns (estimated)
+     - not counted
+     - not run
+     - not kept
+     - `routing <routing.rst>`_
+   * - R11
+     - ef6ed99 with 20 passes
+     - detailed route, stopped in its fourth pass
+     - not reached
+     - not reached
+     - not reached
+     - 247
+     - 31,413 markers after pass 2
+     - not kept
+     - `routing <routing.rst>`_
+   * - R12
+     - ef6ed99
+     - detailed route (six passes), final database, GDS, whole sign-off
+     - -4.148 (sign-off, func, slow)
+     - -995.5 (sign-off)
+     - -0.463 ns (shift, slow, sign-off)
+     - 247
+     - 7,920 router markers; kit DRC see record
+     - 0.783
+     - `routing <routing.rst>`_
