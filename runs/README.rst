@@ -205,6 +205,6 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - -995.5 (sign-off)
      - -0.463 ns (shift, slow, sign-off)
      - 247
-     - 7,920 router markers; kit DRC see record
+     - 7,920 router markers; 315 kit-deck violations
      - 0.783
      - `routing <routing.rst>`_

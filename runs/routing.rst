@@ -150,13 +150,27 @@ rows are removed.
    OPEN  routing      4 of 14   7,875 violations, 7,321 of them Metal5 shorts
    OPEN  clocks      29 of 41   port skew 1.236 ns (test_clk), 0.519 ns (core_clk)
    OPEN  lvs         10 of 11   77 shorts
-   drc          still running when this record was written
+   OPEN  drc          3 of 13   315 violations (Metal5 spacing 173, TopVia2 60)
+   FAIL  record       0 of 1    a stale pending row; 21 figures written to runs/signoff.csv
 
 So equivalence of the final netlist to the RTL, the gate-level simulation,
 the grid, macros, parasitics, power and the workload IR drop pass on the
 routed block. The workload IR drop's worst nodes (from sign-off's voltage
 files) are 5.5 mV on VDD and 11.3 mV on VSS (0.46% and 0.94% of 1.2 V), the
-VSS node in the same channel as the shift-mode miss.
+VSS node in the same channel as the shift-mode miss. Workload power is
+192.1 mW.
+
+The kit's decks took 2 hours 7 minutes of the run's 2 hours 10 minutes
+(7,623 s). They found 315 violations: 255 metal spacing and width at the
+router's open markers (Metal5 spacing 173, Metal4 31, Metal2 28), and 24
+TopVia2 width and 36 TopVia2 space violations at the supply pins on the long
+edges (for example at 388.0, 3.3 um), which come from the grid script's
+TopVia2 cuts under the TopMetal2 pins and not from routing. The router's
+shorts merge on one layer and appear in LVS (77 shorts) instead. Density was
+not checked, and the SRAMs are black boxes to the decks. The verdict was
+SIGNOFF FAIL, from the stale pending rows alone; with them removed, the
+open items are routing, antenna, drc, lvs, slack, clocks and electrical, and
+the own check shift_ir.
 
 What failed or went unchecked
 -----------------------------

@@ -23,7 +23,7 @@ banks. `doc/layout_placed.png` is the placed block of run P10.
 **Status: not signed off. Routed with open markers. RTL frozen at commit
 d29e439.** The full block runs from a clean `make final` to a routed
 database and GDS (run R12: clock network routed first, six detailed-route
-passes), and one whole `signoff run` judged every check in func,
+passes), and one whole `signoff run` (2 h 10 min on 8 threads, verdict SIGNOFF FAIL from stale pending rows that it then named, since removed) judged every check in func,
 shift, capture and bist at the slow, typical and fast corners. Function,
 structure, crossings, coverage, mutants, equivalence, the RTL and gate-level
 simulations, placement, macros, grid, parasitics, power and workload IR drop
@@ -99,7 +99,7 @@ Its last line counts the steps.
 | `make handoff`, `make flow-shift-ir` | the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF, SDC) and the shift-mode IR check, on the final database |
 | `make flow-final-checks`, `make flow-clocks` | hold-buffer area, shift edges at both corners and utilization on the final database; clock insertion and skew at register and macro pins on a built stage (`STAGE=`) |
 | `make scan-sim`, `make four-state` | the scan shift simulation of all 16 chains and the four-state simulation, on the placed database or on `DFT_DB` |
-| `make signoff` | the whole sign-off run on the final database (about 45 minutes on 8 threads; not yet passing, see Open) |
+| `make signoff` | the whole sign-off run on the final database (2 h 10 min on 8 threads, two hours of it the kit's decks; not yet passing, see Open) |
 
 Each flow stage is redone only when the content of its inputs changes.
 
@@ -136,7 +136,10 @@ and its whole sign-off run; `runs/routing.rst` has the record.
   crosses once between the stages), and the global-route reserves that the
   detailed router needs on Metal2 and Metal3.
 - Antennas (621 nets), DRC and LVS (77 shorts, VDD with VSS among them)
-  follow from the open markers.
+  follow from the open markers, except 60 TopVia2 width and space
+  violations at the supply pins on the long edges, which the grid script's
+  cuts under the TopMetal2 pins cause (flow/pdn.tcl). The kit's decks take
+  about two hours on this block; density was not checked.
 - Timing. Nothing repairs timing after the clock tree's repair, so sign-off
   reads setup -4.148 ns, recovery -1.257 ns and hold -0.134 ns (func) and
   -0.463 ns (shift) at the slow corner, with 441 slew and 431 load misses.
