@@ -1,10 +1,64 @@
-# Netlist of a database, and with a chain list the chain table of the scan testbench
+# Netlist of a database, with the chain table of the scan testbench or the bank table of the BIST testbench
 set database $::env(NETLIST_DATABASE)
 set out $::env(NETLIST_OUT)
 
 read_db $database
 set block [ord::get_db_block]
 write_verilog $out/sws_netlist.v
+
+# SRAM bank table
+# Banks are numbered as the BIST registers number them: full-resolution banks first,
+# then half, then quarter.
+if {[info exists ::env(NETLIST_BANKS)]} {
+  set offsets {full 0 half 8 quarter 12}
+  set paths {}
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [string map {\\\[ \[ \\\] \]} [$inst getName]]
+    if {![regexp {^g_(full|half|quarter)_bank\[(\d+)\]\.} $name -> level index]} {
+      error "macro $name belongs to no bank"
+    }
+    incr macros
+    dict set paths [expr {[dict get $offsets $level] + $index}] "dut.\\$name .i_SRAM_1P_behavioral_bm_bist"
+  }
+  for {set bank 0} {$bank < 14} {incr bank} {
+    if {![dict exists $paths $bank]} {
+      error "no macro for bank $bank in $database"
+    }
+  }
+  if {$macros != 14} {
+    error "$macros macros in $database, 14 expected"
+  }
+
+  set include [open $out/sram_banks.svh w]
+  puts $include "task automatic stick_bit(int bank, int address, int position, bit value);"
+  puts $include "  case (bank)"
+  for {set bank 0} {$bank < 14} {incr bank} {
+    puts $include "    $bank: [dict get $paths $bank].memory\[address\]\[position\] = value;"
+  }
+  puts $include "  endcase"
+  puts $include "endtask"
+  puts $include ""
+  puts $include "function automatic logic \[63:0\] stored_word(int bank, int address);"
+  puts $include "  case (bank)"
+  for {set bank 0} {$bank < 14} {incr bank} {
+    puts $include "    $bank: return 64'([dict get $paths $bank].memory\[address\]);"
+  }
+  puts $include "  endcase"
+  puts $include "  return 64'(0);"
+  puts $include "endfunction"
+  puts $include ""
+  for {set bank 0} {$bank < 14} {incr bank} {
+    set path [dict get $paths $bank]
+    puts $include "always @(posedge $path.CLK_MUX) count_access($bank, $path.A_BIST_EN, $path.MEN_MUX, $path.WEN_MUX, $path.REN_MUX);"
+  }
+  close $include
+  puts "Banks: $macros macros, [dict get $paths 0] first"
+}
+
 if {![info exists ::env(NETLIST_CHAINS)]} {
   exit
 }

@@ -2,7 +2,7 @@
 # Memory BIST against planted stuck bits; run from the repository root
 set -u
 
-out=build/tests/bist_fault
+out=${TESTS_OUT:-build/tests}/bist_fault
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 mkdir -p "$out"
@@ -10,7 +10,7 @@ mkdir -p "$out"
 # The own SRAM models take the place of the kit's
 if ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -O1 -j 4 --top-module bist_fault_tb --Mdir "$out/obj" -o bist_fault_tb \
-    tests/bist_fault/bist_fault_sram.v $cells $rtl tests/bist_fault/bist_fault_tb.sv > "$out/build.log" 2>&1; then
+    tests/cases/bist_fault_sram.v $cells $rtl tests/bist_fault/bist_fault_tb.sv > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "0 passed, 1 failed"
   exit 1

@@ -3,11 +3,11 @@
 set -uo pipefail
 
 database=${1:?usage: tests/run_scan_shift.sh DATABASE [CHAIN_LIST]}
-chains=${2:-build/flow/scan_chains.txt}
-out=${SCAN_OUT:-build/dft/scan_shift/$(basename "$database" .odb)}
+chains=${2:-$(dirname "$database")/scan_chains.txt}
+out=${DFT_OUT:-build/dft}/scan_shift/$(basename "$database" .odb)
 liberty=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 srams=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-threads=${SCAN_THREADS:-4}
+threads=${DFT_THREADS:-4}
 
 fail() {
   echo "$1"

@@ -84,6 +84,8 @@ module scan_shift_tb;
   typedef enum {SHIFT, DEAD, CAPTURE} kind_t;
   localparam int MAX_FRAMES = 4096;
 
+  bit    planned = 1'b0;
+
   kind_t kind [MAX_FRAMES];
   bit    enable_value [MAX_FRAMES];
   int    enable_delay [MAX_FRAMES];
@@ -264,19 +266,38 @@ module scan_shift_tb;
   endtask
 
   // Group clock pulses
+  // Group g must pulse 10g ns into every shift frame and at the start of every capture
+  // frame, and never in a dead frame. The ring gate follows group 3.
   int pulses [5];
   int pulses_seen [5];
-  always @(posedge dut.\u_clocking.u_core_group_gate_0.u_cell .GCLK) pulses[0]++;
-  always @(posedge dut.\u_clocking.u_core_group_gate_1.u_cell .GCLK) pulses[1]++;
-  always @(posedge dut.\u_clocking.u_core_group_gate_2.u_cell .GCLK) pulses[2]++;
-  always @(posedge dut.\u_clocking.u_core_group_gate_3.u_cell .GCLK) pulses[3]++;
-  always @(posedge dut.\u_clocking.u_ring_group_gate.u_cell .GCLK) pulses[4]++;
+  int misplaced [5];
+
+  function automatic void count_pulse(int gate);
+    int frame;
+    realtime offset;
+    realtime expected;
+    pulses[gate]++;
+    frame = int'($floor(($realtime + 5.0) / 40.0));
+    if (!planned || frame >= frames) return;
+    offset = $realtime - frame_start(frame);
+    expected = kind[frame] == SHIFT ? 10.0 * (gate < 4 ? gate : 3) : 0.0;
+    if (kind[frame] == DEAD || offset < expected - 0.5 || offset > expected + 0.5) begin
+      misplaced[gate]++;
+      report($sformatf("%s pulses %0.1f ns into %s frame %0d", gate < 4 ? $sformatf("group %0d", gate) : "ring group",
+                       offset, kind[frame].name(), frame));
+    end
+  endfunction
+
+  always @(posedge dut.\u_clocking.u_core_group_gate_0.u_cell .GCLK) count_pulse(0);
+  always @(posedge dut.\u_clocking.u_core_group_gate_1.u_cell .GCLK) count_pulse(1);
+  always @(posedge dut.\u_clocking.u_core_group_gate_2.u_cell .GCLK) count_pulse(2);
+  always @(posedge dut.\u_clocking.u_core_group_gate_3.u_cell .GCLK) count_pulse(3);
+  always @(posedge dut.\u_clocking.u_ring_group_gate.u_cell .GCLK) count_pulse(4);
 
   int passed = 0;
   int failed = 0;
 
   // Tester processes, started once the plan is made
-  bit planned = 1'b0;
   int finished = 0;
 
   initial begin
@@ -406,9 +427,10 @@ module scan_shift_tb;
       if (kind[frame] != DEAD) expected_pulses++;
     end
     for (int group = 0; group < 5; group++) begin
-      result(pulses_seen[group] == expected_pulses,
-             $sformatf("%s: %0d pulses, %0d shift and capture frames", group < 4 ? $sformatf("group %0d", group) :
-                       "ring group", pulses_seen[group], expected_pulses));
+      result(pulses_seen[group] == expected_pulses && misplaced[group] == 0,
+             $sformatf("%s: %0d pulses, %0d shift and capture frames, %0d out of place", group < 4 ?
+                       $sformatf("group %0d", group) : "ring group", pulses_seen[group], expected_pulses,
+                       misplaced[group]));
     end
     result(frame_errors == 0, $sformatf("scan_frame toggles on every group 0 pulse (%0d mismatches)", frame_errors));
 
