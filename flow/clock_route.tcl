@@ -6,8 +6,11 @@
 # guides spread over 1.4 mm, 2.3 ns late at the fast corner). Here the clock network is
 # routed alone first, on an empty grid, and its guides stay in the database; the other
 # nets are then routed without it, and both sets of routes are loaded together, so that
-# parasitics and detailed routing see every net. The clock's own use of each gcell edge is
-# not counted in the second route, so the detailed router absorbs that overlap.
+# parasitics and detailed routing see every net. The second route cannot count the clock's
+# use of each gcell edge: marking the other nets for an incremental route on top of the
+# clock's crashes the router (signal 11 in GlobalRouter::addDirtyNet, on a net it has not
+# routed). Instead each layer's adjustment in the second route grows by the share of that
+# layer that the clock route used.
 
 # The clock network: every net that the database types CLOCK, every net on a register's or
 # macro's clock pin, and upward from there every net that reaches such a net through a
@@ -57,9 +60,24 @@ proc clock_network_nets {} {
   return [dict values $seen]
 }
 
+# Layer use of the last global route, from its congestion report: {layer fraction ...}
+proc route_usage {report} {
+  set usage {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(Metal\d|TopMetal\d)\s+(\d+)\s+(\d+)\s+([0-9.]+)%} $line -> layer resource demand percent]} {
+      dict set usage $layer [expr {$percent / 100.0}]
+    }
+  }
+  if {![dict size $usage]} {
+    error "clock-first routing: no layer usage in the clock route's report"
+  }
+  return $usage
+}
+
 # Routes the clock network, then every other signal net, and loads both routes.
-# Arguments are those of global_route for each of the two routes.
-proc global_route_clock_first {report_prefix args} {
+# adjustments holds each layer's own adjustment {layer value ...}; the remaining arguments
+# are those of global_route for each of the two routes.
+proc global_route_clock_first {report_prefix adjustments args} {
   global build
   set block [ord::get_db_block]
   set clock_nets [clock_network_nets]
@@ -69,7 +87,12 @@ proc global_route_clock_first {report_prefix args} {
     grt::add_net_to_route $net
   }
   puts "Clock-first routing: [llength $clock_nets] clock network nets"
+  dict for {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  utl::teeStringBegin
   global_route {*}$args -congestion_report_file ${report_prefix}_clock.rpt
+  set usage [route_usage [utl::teeStringEnd]]
   grt::write_segments $build/5_1_clock.segments
 
   # Loading the clock routes resets the router, so the second route starts on an empty grid.
@@ -83,6 +106,11 @@ proc global_route_clock_first {report_prefix args} {
     incr others
   }
   puts "Clock-first routing: $others other nets"
+  dict for {layer adjustment} $adjustments {
+    set reserved [expr {min(0.95, $adjustment + [dict get $usage $layer])}]
+    puts [format "Clock-first routing: %s adjustment %.3f with the clock's %.3f" $layer $reserved [dict get $usage $layer]]
+    set_global_routing_layer_adjustment $layer $reserved
+  }
   global_route {*}$args -congestion_report_file ${report_prefix}.rpt
   grt::write_segments $build/5_1_signal.segments
 

@@ -1,25 +1,29 @@
-# Detailed route, antenna check and fill
+# Detailed route, antenna repair and fill
 source flow/load.tcl
 read_db $build/5_1_grt.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/sws_flow.sdc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+file mkdir $build/reports
 
 # Routing
-# Search and repair ends with pass 5 (-droute_end_iter 5 runs passes 0 to 5). On run G11's
-# guides the first passes took 12 to 17 minutes each and left 65,267, 33,488 and 31,413
-# markers, so twenty would not end in a working session. Run R12's six passes left 7,920,
-# nearly all Metal5 shorts over the middle pairs of banks: those are the global route's and
-# the floorplan's to remove, and are listed as misses.
-file mkdir $build/reports
-set route_args [list -output_drc $build/reports/5_2_route_drc.rpt \
-  -droute_end_iter 5 -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
+# The stage starts only from a global route without overflow. Twenty passes bound a run
+# that does not converge, well inside the router's default of 64.
+set route_args [list -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1]
+set start [clock seconds]
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt {*}$route_args
+puts "Detailed route: [expr {[clock seconds] - $start}] s"
 
 # Antennas
-# A repair here reroutes the touched nets in another five passes over the whole block, so
-# with markers still open it is left for the clean route; the violations are reported.
+# What the repair after global routing left is repaired with diodes here, and the touched
+# nets are routed again.
+check_antennas -report_file $build/reports/5_2_antennas_before.rpt
+set start [clock seconds]
+if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
+  detailed_route -output_drc $build/reports/5_2_route_drc.rpt {*}$route_args
+}
+puts "Antenna repair after detailed route: [expr {[clock seconds] - $start}] s"
 check_antennas -report_file $build/reports/5_2_antennas.rpt
 
 # Fill

@@ -1,20 +1,17 @@
-# Timing repair on the routed database (scripted ECO)
-#
-# Not yet part of the chain to the final database: `make eco` writes 5_3_eco.odb beside it.
-# Its detailed route works over every marker still open, so it waits for a route that
-# converges. The same repairs on global-route parasitics (run X11) took setup from -2.607
-# to -0.178 ns and hold from -0.150 to -0.031 ns.
+# Timing repair on the routed database
 #
 # Setup and hold are repaired on parasitics extracted from the detailed routes. Cells that
 # the repair adds, resizes or moves lose their nets' wires, and the detailed router then
-# routes only those nets; every other wire stays as it was.
+# routes only those nets; every other wire stays as it was. The flow's SDC holds the
+# test-mode ports to their shift and capture minimum delays, so the hold repair covers
+# those modes' port paths as well.
 source flow/load.tcl
 read_db $build/5_2_route.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/sws_flow.sdc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 file mkdir $build/reports
 
 proc report_slack {label} {
@@ -46,7 +43,7 @@ repair_design
 # with the shortest delay cell only (see flow/cts.tcl).
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_pin_swap
 set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 
@@ -74,8 +71,11 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] touched nets, $destroyed wires removed"
 global_route -end_incremental -allow_congestion
 
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
-  -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
+set route_args [list -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1]
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt {*}$route_args
+if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt {*}$route_args
+}
 check_antennas -report_file $build/reports/5_3_antennas.rpt
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

@@ -1,6 +1,6 @@
 # Final database, netlist and timing on extracted parasitics
 source flow/load.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 source $platform_dir/setRC.tcl
 
 # Hand-off views

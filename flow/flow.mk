@@ -20,7 +20,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(abspath $(FLOW_BUILD))/results \
 	NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route eco final handoff flow-shift-ir flow-clocks flow-final-checks flow-ci flow-check flow-faults flow-timing flow-early flow-image FORCE
+.PHONY: synth floorplan place cts route eco final handoff flow-shift-ir flow-clocks flow-final-checks flow-ci flow-check flow-faults flow-timing flow-timing-final flow-early flow-image FORCE
 
 synth: $(FLOW_BUILD)/results/1_synth.v
 floorplan: $(FLOW_BUILD)/2_4_pdn.odb
@@ -102,7 +102,7 @@ $(eval $(call stamp,5_3_eco,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/eco.t
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
 
-$(eval $(call stamp,final,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/final.tcl))
+$(eval $(call stamp,final,$(FLOW_BUILD)/5_3_eco.odb flow/load.tcl flow/final.tcl))
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/final.log flow/final.tcl
 
@@ -129,18 +129,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
 	  -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(FLOW_BUILD)/logs/final_gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/final_gds.log; exit 1)
 
-# Hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC
-handoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.odb
-	mkdir -p $(FLOW_BUILD)/handoff
-	for corner in slow fast; do \
-	  CORNER=$$corner $(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/handoff_$$corner.log flow/handoff.tcl || exit 1; \
-	done
-	for mode in $(FLOW_MODES); do \
-	  MODE=$$mode $(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/handoff_$$mode.log flow/handoff_sdc.tcl || exit 1; \
-	done
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/handoff/sws.gds
-	cp $(FLOW_BUILD)/final.v $(FLOW_BUILD)/handoff/sws.v
-	cp $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/handoff/sws.spef
+include flow/handoff.mk
 
 # Static IR drop of full-toggle shift on the final database
 flow-shift-ir: $(FLOW_BUILD)/final.odb
@@ -170,6 +159,16 @@ flow-timing: $(FLOW_BUILD)/3_5_place_dp.odb
 	for mode in $(FLOW_MODES); do \
 	  MODE=$$mode $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/timing_$$mode.log flow/report_timing.tcl || exit 1; \
 	done
+
+# Setup and hold of every mode on the final database, one corner a session
+flow-timing-final: $(FLOW_BUILD)/final.odb
+	for mode in $(FLOW_MODES); do \
+	  for corner in slow fast; do \
+	    STAGE=final MODE=$$mode CORNER=$$corner $(FLOW_PINNED_OPENROAD) \
+	      -log $(FLOW_BUILD)/logs/timing_final_$${mode}_$$corner.log flow/report_timing.tcl || exit 1; \
+	  done; \
+	done
+	grep -h "^Timing final" $(FLOW_BUILD)/logs/timing_final_*.log | tee $(FLOW_BUILD)/reports/timing_final.txt
 
 flow-faults: $(FLOW_BUILD)/3_5_place_dp.odb
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/flow_faults.log tests/cases/flow_faults.tcl

@@ -1,51 +1,80 @@
-# Global route and antenna repair
+# Global route, repair on its parasitics, and antenna repair
 source flow/load.tcl
 read_db $build/4_1_cts.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/sws_flow.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+file mkdir $build/reports
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "Global route %s, %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
 
 # Layers
-# Only Metal5 crosses the upright banks, so it keeps a small reserve. Metal2 and Metal3 carry
-# the cells' pins and short nets and keep more, which shortens detailed routing.
+# Metal2 and Metal3 carry the cells' pins and keep the largest reserves, which shortens
+# detailed routing.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.05
-set_global_routing_layer_adjustment TopMetal1 0.05
+set adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}
+
+# Metal5 over the upright banks
+# It is the only layer across them, and the via stacks of the banks' supply stripes leave a
+# third of its tracks unusable for a wire that crosses a whole bank. With the stock
+# capacity there, run R12's detailed routing ended with 7,340 Metal5 shorts over the banks
+# where global routing had promised room.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R90 R270}} {
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal5 -adjustment 0.4
+  }
+}
 
 # Routing
 # The clock network is routed first and kept (flow/clock_route.tcl). Overflow is reported
 # and judged after the stage rather than stopping it, so that the congestion map and the
 # database of a run that misses remain for diagnosis.
 source flow/clock_route.tcl
-file mkdir $build/reports
 pin_access
-global_route_clock_first $build/reports/5_1_congestion \
+global_route_clock_first $build/reports/5_1_congestion $adjustments \
   -congestion_iterations 25 -allow_congestion -verbose
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 3 -format full_clock_expanded > $build/reports/5_1_hold.txt
+report_slack "before repair"
 
-# Timing is not repaired here. Repair reroutes every net it touches, and the routed
-# database gets one scripted repair instead, on extracted parasitics.
+# Repair
+# Slew, load and fanout first, then setup, then hold at both corners. The flow's SDC holds
+# the test-mode ports to their shift and capture minimum delays, so hold repair covers
+# those modes' port paths too. The margin of 0.1 ns covers the tree's spread between the
+# flow's combined view and each mode's own.
+global_route -start_incremental
+repair_design
+report_slack "after repair_design"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+report_slack "after setup repair"
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+report_slack "after hold repair"
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
 
 # Antennas
-# Repair here reran the incremental route of about 13,000 nets per pass and had not ended
-# its first pass after an hour (run G10), so antennas are repaired once after detailed
-# routing instead. This check gives the count on the global routes.
+set start [clock seconds]
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+puts "Antenna repair: [expr {[clock seconds] - $start}] s"
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+report_slack "final"
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 3 > $build/reports/5_1_timing.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 3 -format full_clock_expanded > $build/reports/5_1_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/5_1_electrical.txt
 
 global_connect
 check_supplies

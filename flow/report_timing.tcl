@@ -1,19 +1,33 @@
-# Setup at placement, one mode a session, at the slow corner
+# Timing of one mode: setup at the slow corner on the placed database, or setup and hold
+# at one corner on the final database with its extracted parasitics
 source flow/load.tcl
-read_db $build/3_5_place_dp.odb
-source $platform_dir/setRC.tcl
 set mode $::env(MODE)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_5_place_dp"}]
+read_db $build/$stage.odb
+source $platform_dir/setRC.tcl
+if {$stage eq "final"} {
+  read_spef $build/final.spef
+  set ::clock_tree_built 1
+}
 read_constraints constraints/sws_$mode.sdc
-estimate_parasitics -placement
+if {$stage ne "final"} {
+  estimate_parasitics -placement
+}
 
 check_constrained $mode
 
-set report $build/reports/timing_$mode.txt
-file mkdir [file dirname $report]
-set worst [sta::worst_slack -max -corner slow]
-set total [sta::total_negative_slack -max -corner slow]
-puts [format "Timing %s: WNS %.3f ns, TNS %.3f ns" $mode $worst $total]
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -format full_clock_expanded > $report
-report_tns >> $report
-report_wns >> $report
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+foreach corner $corners {
+  set report $build/reports/timing_${stage}_${mode}_$corner.txt
+  file mkdir [file dirname $report]
+  set setup [sta::worst_slack -max -corner $corner]
+  set setup_total [sta::total_negative_slack -max -corner $corner]
+  set hold [sta::worst_slack -min -corner $corner]
+  set hold_total [sta::total_negative_slack -min -corner $corner]
+  puts [format "Timing %s %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
+    $stage $mode $corner $setup $setup_total $hold $hold_total]
+  report_checks -path_delay max -corner $corner -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -format full_clock_expanded > $report
+  report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -format full_clock_expanded >> $report
+}
