@@ -67,8 +67,30 @@ proc anchor_candidate {inst} {
   return [regexp {^sg13g2_(s?dfrbpq?_[12]|tiehi|tielo)$} $master]
 }
 
+# Flops whose data input a load pin reaches, directly or through up to depth gates (the
+# read data passes the two gates of the test bypass on its way to its register)
+proc data_flops {load {depth 2}} {
+  set inst [$load getInst]
+  if {[anchor_candidate $inst]} {
+    return [expr {[[$load getMTerm] getName] eq "D" ? [list $inst] : {}}]
+  }
+  if {[[$inst getMaster] isBlock] || $depth == 0} {
+    return {}
+  }
+  set flops {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach next [[$output getNet] getITerms] {
+      if {[$next isInputSignal]} {
+        lappend flops {*}[data_flops $next [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $flops
+}
+
 # Each macro's registers and tie cells: the flop or tie that drives one of its input pins,
-# and the flop whose data input one of its output pins drives. The first rows beside a
+# and the flop whose data input one of its output pins reaches. The first rows beside a
 # turned bank start at its halo, so depth counts from there.
 proc anchor_macro_cells {depth} {
   set block [ord::get_db_block]
@@ -86,10 +108,15 @@ proc anchor_macro_cells {depth} {
       if {!$ok} continue
       foreach other [$net getITerms] {
         set inst [$other getInst]
-        if {$inst eq $macro || ![anchor_candidate $inst]} continue
-        set pin [[$other getMTerm] getName]
-        if {[$iterm isInputSignal] ? [$other isOutputSignal] : ($pin eq "D")} {
-          lappend pin_y($inst) $y
+        if {$inst eq $macro} continue
+        if {[$iterm isInputSignal]} {
+          if {[anchor_candidate $inst] && [$other isOutputSignal]} {
+            lappend pin_y($inst) $y
+          }
+        } else {
+          foreach flop [data_flops $other] {
+            lappend pin_y($flop) $y
+          }
         }
       }
     }

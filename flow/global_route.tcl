@@ -22,16 +22,17 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}
 
 # Metal5 over the upright banks
-# It is the only layer across them, and the via stacks of the banks' supply stripes leave a
-# third of its tracks unusable for a wire that crosses a whole bank. With the stock
-# capacity there, run R12's detailed routing ended with 7,340 Metal5 shorts over the banks
-# where global routing had promised room.
+# It is the only layer across them, and the via stacks of the banks' supply stripes leave
+# 70% of its tracks free for a wire that crosses a whole bank (tools/route_crossings.py).
+# With the stock capacity there, run R12's detailed routing ended with 7,340 Metal5 shorts
+# over the banks where global routing had promised room. The region's adjustment applies
+# to what the layer's leaves, so 0.25 after 0.15 keeps 64% of the tracks.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R90 R270}} {
     set box [$inst getBBox]
     set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal5 -adjustment 0.4
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal5 -adjustment 0.25
   }
 }
 
