@@ -5,7 +5,7 @@
 # make tests      the project's own unit tests
 # make place      synthesis through detailed placement, a database per stage
 # make ci         what CI runs (the README's test command)
-# make signoff    the whole sign-off run on the current databases
+# make signoff    the flow to the final database, its own checks, hand-off views and the whole sign-off run
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
@@ -29,8 +29,8 @@ signoff-function:
 ci:
 	bash tools/ci.sh
 
-signoff: final
-	signoff run signoff/sws.toml -j $(SIGNOFF_THREADS)
+signoff:
+	SIGNOFF_THREADS=$(SIGNOFF_THREADS) bash tools/signoff.sh
 
 clean:
 	rm -rf build/*
