@@ -35,8 +35,11 @@ define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_width -spacing [expr {$tm1_pitch / 2 - $tm1_width}] \
   -pitch $tm1_pitch -offset $tm1_offset -starts_with POWER -extend_to_boundary
+# pdngen places a strap's centre line at the offset, so half a width is added to keep the
+# first and last straps 6 um inside the core and clear of the supply pins. At the bare offset
+# the first VDD strap overlapped the south VSS pins.
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
-  -pitch $top_pitch -offset $top_offset
+  -pitch $top_pitch -offset [expr {$top_offset + $strap_width / 2}]
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
