@@ -4,7 +4,10 @@ Saraghrar-SWS design review
 The plan was reviewed by working concrete cases through it, which found faults
 R1 to R9, and S1 to S6 were found later in the same way. Finding A5 changed
 the floorplan, and the revised floorplan and its power grid were reviewed the
-same way, which found V1 to V6. Every fault is fixed in the specification or
+same way, which found V1 to V6. The anchored placement of runs P13 to R15
+(bank registers beside their pins, the reconstruction stages at the west and
+east edges, Metal5 over the banks held to its free tracks) was reviewed
+against the specification alone, which found W1 to W7. Every fault is fixed in the specification or
 has its reason for no fix, and the last column names the testbench run
 (``+test=NAME``), model or check that covers it, with "planned" where that
 check needs the routed design.
@@ -267,3 +270,67 @@ check needs the routed design.
        uses Metal5 for the quarter banks' straps and for the via stacks that
        join every upright bank to TopMetal1.
      - not checked, stated in the specification
+   * - **W1** The read-data registers and the quarter banks' registers were
+       not anchored.
+     - Every ``A_DOUT`` pin reaches its register through the two gates of the
+       test bypass, and the first anchor rule took only a flop on the pin's
+       own net, so 294 of 512 full-bank read registers sat across a pair,
+       292 um from their pins on median (P13). The quarter banks keep their
+       own orientation and were left out: their read registers sat 540 um
+       from their pins on median.
+     - high
+     - The rule follows an output pin through up to two gates to the data
+       input of a flop (640 more anchors). The quarter banks are not
+       anchored yet.
+     - runs P15 and G15 (upright banks); quarter banks open
+   * - **W2** The Metal5 reserve over the banks was tighter than intended.
+     - A region adjustment applies to what the layer adjustment leaves, so
+       0.4 after 0.15 left 51% of the tracks, below the 70% that the supply
+       stacks leave free, and the global route of that setting did not end
+       its overflow passes.
+     - high
+     - 0.25 after 0.15 keeps 64% of the tracks.
+     - run G15, the crossing table of ``tools/route_crossings.py``
+   * - **W3** The anchored registers' input gates are not anchored.
+     - The write-data select gate of F7 sat in the south band near channel 2,
+       and its net climbed channel 2 and crossed three pairs at y 890 um
+       (-0.197 ns before the tree).
+     - medium
+     - None in placement: anchoring the gate would move the long wire to its
+       inputs. The Metal5 reserve makes global routing take such nets along
+       the band and up the bank's own channel, and repair after global
+       routing buffers them.
+     - run G15 (slack after repair, Metal5 crossings)
+   * - **W4** The reconstruction stages at the edges may need hold delay at
+       the input.
+     - Stage 1 sits a median 4.8 um from its pins, so a path from
+       ``recon_in_data`` is one input buffer against a tree insertion of
+       about 1.5 ns. Setup of the 2.2 mm hop has 5 ns to spare (two
+       ``buf_8`` repeaters a bit, in channels 1 and 3).
+     - low
+     - The input ports are timed with a minimum delay of 0 against the mean
+       clock arrival, and hold repair puts any delay cells in the west
+       channel.
+     - run G15 and the sign-off's hold at the fast corner
+   * - **W5** The east edge channel is tight.
+     - It is 70.8 um wide against 85.6 um in the west, and after detailed
+       placement it is 57% full, 60 to 80% between y 320 and 680 um, against
+       a density of 0.45 elsewhere.
+     - medium
+     - Anchors packed from both ends of a row never overlap. Utilization of
+       the channel after the tree and repair is to be read.
+     - run G15 (placement legality, displacement)
+   * - **W6** Bank read-clock branches follow the misplaced read registers.
+     - With F5's read registers spread from x 887 to 1333 um, its gated read
+       clock crossed the half-bank pair.
+     - low
+     - Fixed with W1.
+     - run C15 (clock report)
+   * - **W7** The reconstruction flops at the edges are far from the supply
+       taps.
+     - The middle of each edge strip is about 720 um from the nearest supply
+       pin, and about 20 flops a 40 um band switch with the bus.
+     - low
+     - None yet.
+     - static IR of the workload on the final database (not yet run on it)
+

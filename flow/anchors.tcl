@@ -9,9 +9,10 @@
 
 # Row segments by their lower edge
 proc anchor_rows {} {
-  global anchor_segments anchor_cursor
+  global anchor_segments anchor_cursor anchor_used
   array unset anchor_segments
   array unset anchor_cursor
+  array unset anchor_used
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     lappend anchor_segments([$box yMin]) [list [$box xMin] [$box xMax] [$row getOrient]]
@@ -91,49 +92,95 @@ proc data_flops {load {depth 2}} {
 
 # Each macro's registers and tie cells: the flop or tie that drives one of its input pins,
 # and the flop whose data input one of its output pins reaches. The first rows beside a
-# turned bank start at its halo, so depth counts from there.
+# turned bank start at its halo, so depth counts from there; above a quarter bank it counts
+# from the macro's edge.
 proc anchor_macro_cells {depth} {
   set block [ord::get_db_block]
   set anchored 0
   foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock] || [$macro getOrient] ni {R90 R270}} continue
+    if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
-    set direction [expr {[$macro getOrient] eq "R270" ? -1 : 1}]
-    set edge [expr {$direction > 0 ? [$box xMax] : [$box xMin]}]
-    array unset pin_y
+    set upright [expr {[$macro getOrient] in {R90 R270}}]
+    array unset pin_at
     foreach iterm [$macro getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       lassign [$iterm getAvgXY] ok x y
       if {!$ok} continue
+      set at [expr {$upright ? $y : $x}]
       foreach other [$net getITerms] {
         set inst [$other getInst]
         if {$inst eq $macro} continue
         if {[$iterm isInputSignal]} {
           if {[anchor_candidate $inst] && [$other isOutputSignal]} {
-            lappend pin_y($inst) $y
+            lappend pin_at($inst) $at
           }
         } else {
           foreach flop [data_flops $other] {
-            lappend pin_y($flop) $y
+            lappend pin_at($flop) $at
           }
         }
       }
     }
     set order {}
-    foreach inst [array names pin_y] {
+    foreach inst [array names pin_at] {
       set sum 0
-      foreach y $pin_y($inst) {
-        incr sum $y
+      foreach at $pin_at($inst) {
+        incr sum $at
       }
-      lappend order [list [expr {$sum / [llength $pin_y($inst)]}] $inst]
+      lappend order [list [expr {$sum / [llength $pin_at($inst)]}] $inst]
     }
     foreach entry [lsort -integer -index 0 $order] {
-      lassign $entry y inst
-      incr anchored [anchor_place $inst $edge $y $direction $depth]
+      lassign $entry at inst
+      if {!$upright} {
+        incr anchored [anchor_place_above $inst $at [$box yMax] $depth]
+      } elseif {[$macro getOrient] eq "R270"} {
+        incr anchored [anchor_place $inst [$box xMin] $at -1 $depth]
+      } else {
+        incr anchored [anchor_place $inst [$box xMax] $at 1 $depth]
+      }
     }
   }
   return $anchored
+}
+
+# Places inst in the rows above a macro whose pins face north, as close to x as the cells
+# already there allow, within depth of the macro's edge.
+proc anchor_place_above {inst x edge depth} {
+  global anchor_segments anchor_used
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    return 0
+  }
+  set width [[$inst getMaster] getWidth]
+  set site [expr {int(0.48 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach row_y [lsort -integer [array names anchor_segments]] {
+    if {$row_y < $edge || $row_y - $edge > $depth} continue
+    foreach segment $anchor_segments($row_y) {
+      lassign $segment x_min x_max orient
+      if {$x < $x_min || $x > $x_max} continue
+      set used [expr {[info exists anchor_used($row_y)] ? $anchor_used($row_y) : {}}]
+      set start [expr {$x_min + ($x - $width / 2 - $x_min) / $site * $site}]
+      for {set step 0} {$step < 200} {incr step} {
+        foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+          if {$candidate < $x_min || $candidate + $width > $x_max} continue
+          set free 1
+          foreach interval $used {
+            if {$candidate < [lindex $interval 1] && $candidate + $width > [lindex $interval 0]} {
+              set free 0
+              break
+            }
+          }
+          if {!$free} continue
+          lappend anchor_used($row_y) [list $candidate [expr {$candidate + $width}]]
+          $inst setOrient $orient
+          $inst setLocation $candidate $row_y
+          $inst setPlacementStatus FIRM
+          return 1
+        }
+      }
+    }
+  }
+  error "no row above [format %.1f [expr {$edge / 1000.0}]] um has room for [$inst getName]"
 }
 
 # Flops that take a west-edge input port or drive an east-edge output port, beside the pin
