@@ -33,14 +33,15 @@ report_power -corner typ
 
 # Drop
 # Each rail is fed only at its six TopMetal2 pins. Drop is linear in the current, so 2% at
-# 1.25 times the power is 1.6% at this power.
+# 1.25 times the power is 1.6% at this power. The pin voltages go to ir_VDD.csv and ir_VSS.csv
+# for flow/ir_map.py.
 set supply 1.2
 set limit [expr {2.0 / 1.25}]
 set worst 0.0
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}] -corner typ
   utl::teeStringBegin
-  analyze_power_grid -net $net -corner typ -error_file $::env(OUT)/ir_$net.rpt
+  analyze_power_grid -net $net -corner typ -error_file $::env(OUT)/ir_$net.rpt -voltage_file $::env(OUT)/ir_$net.csv
   set text [utl::teeStringEnd]
   if {![regexp {Worstcase IR drop\s*:\s*([-0-9.eE+]+)\s*V} $text -> drop]} {
     error "no IR drop figure for $net in the analysis report"

@@ -7,8 +7,9 @@ set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bis
 set build $::env(FLOW_BUILD)
 
 # TopMetal1 straps
-# VDD straps start at the offset from the core's west edge and VSS straps lie half a pitch
-# east of them. Macro placement lines the turned banks' VDD! pins up with them.
+# VDD straps start at the offset from the core's west edge and each VSS strap lies 4 um
+# east of its VDD strap (flow/pdn.tcl). Macro placement lines the turned banks' VDD! pins
+# up with the VDD straps.
 set tm1_width 8.0
 set tm1_pitch 60.0
 set tm1_offset 15.0

@@ -33,11 +33,30 @@ set top_pitch [expr {floor($top_pitch * 100) / 100}]
 
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_width -spacing [expr {$tm1_pitch / 2 - $tm1_width}] \
+
+# Each VSS strap stands 4 um east of a VDD strap rather than half a pitch away. At half a pitch
+# a VSS strap fell into the halo at the pin edge of every upright bank, where there are no rows
+# to take stacks, and the bank registers beside it hung on 28 to 41 um of one-ended Metal1
+# rail. Paired, the VSS strap lands on the last rows beside a turned R270 bank and within 15 um
+# of them beside a turned R90 one.
+set tm1_gap 4.0
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_width -spacing $tm1_gap \
   -pitch $tm1_pitch -offset $tm1_offset -starts_with POWER -extend_to_boundary
+
+# East edge
+# The partner of the last VDD strap would cross the die's edge, so pdngen leaves it out, and the
+# rows east of the last VSS strap would hang on 48 um of one-ended rail. Instead a VSS strap is
+# placed on the west side of that VDD strap, at the same gap.
+set core_width [expr {[$core dx] / double($dbu)}]
+set last_power [expr {$tm1_offset + floor(($core_width - $tm1_offset) / $tm1_pitch) * $tm1_pitch}]
+set die_width [expr {([[$block getDieArea] xMax] - [$core xMin]) / double($dbu)}]
+if {$last_power + $tm1_width / 2 + $tm1_gap + $tm1_width > $die_width} {
+  add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_width -nets VSS -number_of_straps 1 \
+    -pitch $tm1_pitch -offset [expr {$last_power - $tm1_width - $tm1_gap}] -extend_to_boundary
+}
+
 # pdngen places a strap's centre line at the offset, so half a width is added to keep the
-# first and last straps 6 um inside the core and clear of the supply pins. At the bare offset
-# the first VDD strap overlapped the south VSS pins.
+# first and last straps 6 um inside the core and clear of the supply pins.
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
   -pitch $top_pitch -offset [expr {$top_offset + $strap_width / 2}]
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
@@ -97,26 +116,36 @@ foreach net_name {VDD VSS} {
 }
 
 # Supply pins
-# Each net enters at three TopMetal2 pins on the north edge and three on the south edge.
-# A pin lies at the die's edge, over a TopMetal1 strap of its net, which runs to the edge,
-# and joins it through TopVia2 cuts. The first and last TopMetal2 straps stand 6 um inside
-# the core, so that a 7.5 um pin keeps its spacing to them and holds 12 cuts.
+# Each net enters at three TopMetal2 pins on the north edge and three on the south edge. A pin
+# lies at the die's edge, over a TopMetal1 strap of its net, which runs to the edge, and joins
+# it through TopVia2 cuts. A TopMetal2 riser over that strap carries the pin on to the nearest
+# TopMetal2 strap of its net, because twelve cuts alone put 0.18 ohm in series with a sixth of
+# the supply current. Where a riser crosses the outer strap of the other net, that strap is
+# cut 3 um clear of it. The pieces are still fed by every TopMetal1 strap that they cross.
 set pin_height 7.5
 set via [$tech findVia TopVia2EWNS]
 set cut_pitch 1.96
+set clearance [expr {int(3.0 * $dbu)}]
+set layer [$tech findLayer TopMetal2]
 set die [$block getDieArea]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set straps {}
+  set top_straps {}
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} continue
-      if {[$sbox yMax] == [$die yMax] && [$sbox yMin] == [$die yMin]} {
+      if {[$sbox isVia]} continue
+      set layer_name [[$sbox getTechLayer] getName]
+      if {$layer_name eq "TopMetal1" && [$sbox yMax] == [$die yMax] && [$sbox yMin] == [$die yMin]} {
         lappend straps [list [$sbox xMin] [$sbox xMax]]
+      } elseif {$layer_name eq "TopMetal2"} {
+        lappend top_straps [list [$sbox yMin] [$sbox yMax]]
       }
     }
   }
   set straps [lsort -integer -index 0 -unique $straps]
+  set top_straps [lsort -integer -index 0 -unique $top_straps]
+  set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $net_name]
@@ -128,7 +157,6 @@ foreach net_name {VDD VSS} {
     odb::dbBPin_destroy $bpin
   }
   set swire [odb::dbSWire_create $net ROUTED]
-  set layer [$tech findLayer TopMetal2]
   foreach fraction {0.1667 0.5 0.8333} {
     set target [expr {[$die xMin] + $fraction * [$die dx]}]
     set best {}
@@ -139,12 +167,37 @@ foreach net_name {VDD VSS} {
       }
     }
     lassign $best distance x_min x_max
-    foreach {y_min y_max} [list [$die yMin] [expr {[$die yMin] + int($pin_height * $dbu)}] \
-                                [expr {[$die yMax] - int($pin_height * $dbu)}] [$die yMax]] {
+    set south_strap [lindex $top_straps 0]
+    set north_strap [lindex $top_straps end]
+    foreach {y_min y_max riser_min riser_max} [list \
+        [$die yMin] [expr {[$die yMin] + int($pin_height * $dbu)}] \
+        [$die yMin] [expr {([lindex $south_strap 0] + [lindex $south_strap 1]) / 2}] \
+        [expr {[$die yMax] - int($pin_height * $dbu)}] [$die yMax] \
+        [expr {([lindex $north_strap 0] + [lindex $north_strap 1]) / 2}] [$die yMax]] {
       set bpin [odb::dbBPin_create $bterm]
       odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
       $bpin setPlacementStatus FIRM
-      odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max STRIPE
+      odb::dbSBox_create $swire $layer $x_min $riser_min $x_max $riser_max STRIPE
+
+      # Gap in the other net's strap
+      foreach other_swire [$other getSWires] {
+        foreach sbox [$other_swire getWires] {
+          if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
+          if {[$sbox yMax] <= $riser_min || [$sbox yMin] >= $riser_max} continue
+          if {[$sbox xMax] <= $x_min - $clearance || [$sbox xMin] >= $x_max + $clearance} continue
+          set pieces [list [$sbox xMin] [expr {$x_min - $clearance}] [expr {$x_max + $clearance}] [$sbox xMax]]
+          set bottom [$sbox yMin]
+          set top [$sbox yMax]
+          odb::dbSBox_destroy $sbox
+          foreach {piece_min piece_max} $pieces {
+            if {$piece_max > $piece_min} {
+              odb::dbSBox_create $other_swire $layer $piece_min $bottom $piece_max $top STRIPE
+            }
+          }
+        }
+      }
+
+      # Cuts under the pin
       set columns [expr {int((($x_max - $x_min) / double($dbu) - 1.0 - 0.9) / $cut_pitch) + 1}]
       set rows [expr {int(($pin_height - 1.0 - 0.9) / $cut_pitch) + 1}]
       set x0 [expr {($x_min + $x_max) / 2 - int(($columns - 1) * $cut_pitch * $dbu / 2)}]
@@ -157,6 +210,49 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+# Top metal spacing
+# The kit's deck wants 2 um between TopMetal2 shapes of different nets (TM2.b) and 1.06 um
+# between TopVia2 cuts (TV2.b). Cuts of two arrays that overlap merge into one shape that is
+# too wide (TV2.a), so each cut is held to that spacing from every cut of another via.
+set metal {}
+set cuts {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        if {[$sbox getTechLayer] eq $layer} {
+          lappend metal [list $net_name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        continue
+      }
+      set block_via [$sbox getBlockVia]
+      set boxes [expr {$block_via eq "NULL" ? [[$sbox getTechVia] getBoxes] : [$block_via getBoxes]}]
+      lassign [$sbox getViaXY] x y
+      set owner [llength $cuts]
+      foreach box $boxes {
+        if {[[$box getTechLayer] getName] ne "TopVia2"} continue
+        lappend cuts [list $owner [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+}
+proc check_top_spacing {shapes space what} {
+  foreach first $shapes {
+    lassign $first key x1 y1 x2 y2
+    foreach second $shapes {
+      lassign $second other_key u1 v1 u2 v2
+      if {$key eq $other_key} continue
+      if {$u1 < $x2 + $space && $x1 < $u2 + $space && $v1 < $y2 + $space && $y1 < $v2 + $space} {
+        error [format "%s at (%.2f, %.2f) um is closer than %.2f um to another" $what \
+          [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$space / 1000.0}]]
+      }
+    }
+  }
+}
+check_top_spacing $metal [expr {int(2.0 * $dbu)}] "TopMetal2 shape"
+set pin_cuts [lmap cut $cuts {expr {[lindex $cut 2] < 20 * $dbu || [lindex $cut 4] > [$die yMax] - 20 * $dbu ? $cut : [continue]}}]
+check_top_spacing $pin_cuts [expr {int(1.06 * $dbu)}] "TopVia2 cut"
 
 # Every supply pin must be on its net, and each net must reach its pins. Cells are not
 # placed yet, so only the macros are held to the grid here.
