@@ -136,6 +136,8 @@ flow-shift-ir: $(FLOW_BUILD)/final.odb
 	mkdir -p $(FLOW_BUILD)/reports
 	DB=$(FLOW_BUILD)/final.odb SPEF=$(FLOW_BUILD)/final.spef OUT=$(FLOW_BUILD)/reports $(FLOW_PINNED_OPENROAD) \
 	  -log $(FLOW_BUILD)/logs/shift_ir.log flow/check_shift_ir.tcl
+	python3 flow/ir_map.py $(FLOW_BUILD)/reports/ir_VDD.csv $(FLOW_BUILD)/reports/ir_VDD.png 1.2
+	python3 flow/ir_map.py $(FLOW_BUILD)/reports/ir_VSS.csv $(FLOW_BUILD)/reports/ir_VSS.png 0.0
 
 # Clock report on a built stage (STAGE=4_1_cts, 5_1_grt, 5_2_route or final)
 STAGE ?= 4_1_cts

@@ -16,25 +16,16 @@ proc report_slack {label} {
 }
 
 # Layers
-# Metal2 and Metal3 carry the cells' pins and keep the largest reserves, which shortens
-# detailed routing.
+# Metal2 and Metal3 carry the cells' pins and keep the largest reserves.
+#
+# Metal5 over the upright banks gets no reserve of its own, although the supply stacks
+# leave only 70% of its tracks free across a bank (tools/route_crossings.py). On the
+# anchored placement of run P16, a reserve there sent the crossing nets round through the
+# channels, whose upright layers then overflowed: 3,883 overflows with 0.3 over each pair
+# of banks, 2,802 with 0.2, and 479 with none (runs G16c, G16e, G16d). Reserves of 0.45,
+# 0.35 and 0.15 on Metal2 to Metal4, with 0.25 over each bank, gave 7,964 (run G16).
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}
-
-# Metal5 over the upright banks
-# It is the only layer across them, and the via stacks of the banks' supply stripes leave
-# 70% of its tracks free for a wire that crosses a whole bank (tools/route_crossings.py).
-# With the stock capacity there, run R12's detailed routing ended with 7,340 Metal5 shorts
-# over the banks where global routing had promised room. The region's adjustment applies
-# to what the layer's leaves, so 0.25 after 0.15 keeps 64% of the tracks.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R90 R270}} {
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer Metal5 -adjustment 0.25
-  }
-}
+set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.05}
 
 # Routing
 # The clock network is routed first and kept (flow/clock_route.tcl). Overflow is reported
