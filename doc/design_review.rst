@@ -4,7 +4,7 @@ Saraghrar-SWS design review
 The plan was reviewed by working concrete cases through it, which found faults
 R1 to R9, and S1 to S6 were found later in the same way. Finding A5 changed
 the floorplan, and the revised floorplan and its power grid were reviewed the
-same way, which found V1 to V6. The anchored placement of runs P13 to R15
+same way, which found V1 to V6. The anchored placement of runs P13 to P16
 (bank registers beside their pins, the reconstruction stages at the west and
 east edges, Metal5 over the banks held to its free tracks) was reviewed
 against the specification alone, which found W1 to W7. Every fault is fixed in the specification or
@@ -280,17 +280,22 @@ check needs the routed design.
        from their pins on median.
      - high
      - The rule follows an output pin through up to two gates to the data
-       input of a flop (640 more anchors). The quarter banks are not
-       anchored yet.
-     - runs P15 and G15 (upright banks); quarter banks open
+       input of a flop (640 more anchors), and the quarter banks' cells are
+       anchored in the rows above their north-facing pins (282 more).
+     - runs P15 and P16 (P16 anchors the quarter banks too)
    * - **W2** The Metal5 reserve over the banks was tighter than intended.
      - A region adjustment applies to what the layer adjustment leaves, so
        0.4 after 0.15 left 51% of the tracks, below the 70% that the supply
        stacks leave free, and the global route of that setting did not end
        its overflow passes.
      - high
-     - 0.25 after 0.15 keeps 64% of the tracks.
-     - run G15, the crossing table of ``tools/route_crossings.py``
+     - A reserve over the banks, per bank or per pair, sent the crossing
+       nets round through the channels and multiplied the overflows (2,653
+       to 7,964 against 479 without it), so global routing keeps no reserve
+       of its own over the banks and the gap between what it promises there
+       and the free tracks stays open.
+     - runs G15a to G16e (``runs/closure.rst``), the crossing table of
+       ``tools/route_crossings.py``
    * - **W3** The anchored registers' input gates are not anchored.
      - The write-data select gate of F7 sat in the south band near channel 2,
        and its net climbed channel 2 and crossed three pairs at y 890 um
@@ -300,7 +305,7 @@ check needs the routed design.
        inputs. The Metal5 reserve makes global routing take such nets along
        the band and up the bank's own channel, and repair after global
        routing buffers them.
-     - run G15 (slack after repair, Metal5 crossings)
+     - run G16d (Metal5 crossings) and G17 (slack after repair)
    * - **W4** The reconstruction stages at the edges may need hold delay at
        the input.
      - Stage 1 sits a median 4.8 um from its pins, so a path from
@@ -311,7 +316,7 @@ check needs the routed design.
      - The input ports are timed with a minimum delay of 0 against the mean
        clock arrival, and hold repair puts any delay cells in the west
        channel.
-     - run G15 and the sign-off's hold at the fast corner
+     - run G17 and the sign-off's hold at the fast corner (not yet run)
    * - **W5** The east edge channel is tight.
      - It is 70.8 um wide against 85.6 um in the west, and after detailed
        placement it is 57% full, 60 to 80% between y 320 and 680 um, against
@@ -319,13 +324,13 @@ check needs the routed design.
      - medium
      - Anchors packed from both ends of a row never overlap. Utilization of
        the channel after the tree and repair is to be read.
-     - run G15 (placement legality, displacement)
+     - not yet measured
    * - **W6** Bank read-clock branches follow the misplaced read registers.
      - With F5's read registers spread from x 887 to 1333 um, its gated read
        clock crossed the half-bank pair.
      - low
      - Fixed with W1.
-     - run C15 (clock report)
+     - run C16 (clock report not yet read)
    * - **W7** The reconstruction flops at the edges are far from the supply
        taps.
      - The middle of each edge strip is about 720 um from the nearest supply

@@ -186,15 +186,35 @@ level. The hand-off GDS contains the macros' layouts.
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from the routed database into
-``build/flow/handoff/``. Each Liberty model is written in a session that
-holds its corner alone, from the functional constraints without their
-driving cells, so that the top adds its own drivers once.
+``make handoff`` builds the views below from the final database into
+``build/flow/handoff/``, and ``make handoff-check`` holds them to the
+database and to each other: the abstract's pins against the database's
+(name, layer, side and position), the Liberty models' port timing against
+flat timing of the routed netlist with its SPEF (within 5% or 20 ps at each
+corner), and the netlist against the SPEF (no net without parasitics).
+``make handoff-check-faults`` shows the check stopping on a moved pin, on
+pins under an obstruction, on a net without parasitics and on a late view
+read as the early one.
 
-The views were first built from run R12, whose routed database still holds
+Each Liberty model is written in a session that holds its corner alone,
+because with several corners loaded the fast view took the slow corner's
+clock-to-output. The models count from the block's pins, without driving
+cells, so the top adds its own drivers once. ``write_timing_model`` writes
+only the late clock-to-output arc, so each corner also has an early model
+(``*_early.lib``) for ``read_liberty -min``; at the slow corner the early
+arcs are up to 1.9 ns shorter. The models assume propagated clocks at the top:
+with ideal clocks a top's timing subtracts the block's insertion delay.
+
+The kit has one extraction rule set, so the SPEF of each corner is the same
+extraction of the final database, and the corners differ only in their
+libraries.
+
+The views built so far come from run R12, whose routed database still holds
 7,920 router markers and whose timing was not repaired after the clock tree
 (setup -4.148 ns at the slow corner). They show the block's form and pins
-but are not yet fit to close a top against.
+but are not fit to close a top against. On them ``make handoff-check`` found
+all 1,259 pins as in the database and no Liberty value beyond 5% or 20 ps
+of the flat timing (1,824 values).
 
 .. list-table::
    :header-rows: 1
@@ -207,18 +227,33 @@ but are not yet fit to close a top against.
      - final layout with the SRAM macros merged in
    * - LEF
      - ``sws.lef``
-     - abstract with pins, obstructions and the supply taps
-   * - Liberty
-     - ``sws_slow.lib``, ``sws_fast.lib``
-     - timing model at the slow (1.08 V, 125 C) and fast corners
+     - abstract with the pins, the twelve supply taps on TopMetal2, and an
+       obstruction over every layer that the block uses, cut back around
+       each pin by the layer's spacing
+   * - Liberty, functional
+     - ``sws_slow.lib``, ``sws_typ.lib``, ``sws_fast.lib`` and their
+       ``*_early.lib``
+     - port timing against ``core_clk`` and ``ring_clk`` at the slow
+       (1.08 V, 125 C), typical and fast corners
+   * - Liberty, shift
+     - ``sws_shift_slow.lib``, ``sws_shift_typ.lib``, ``sws_shift_fast.lib``
+       and their ``*_early.lib``
+     - the scan ports against ``test_clk``; a Liberty cell cannot hold the
+       four staggered group clocks, so the group of each chain (chain ``k`` in
+       group ``k div 4``) and the three-cycle ``scan_enable`` path are given
+       above, not in the model
    * - netlist
-     - ``sws.v``
-     - final gate-level netlist with the scan chains
+     - ``sws.v``, ``sws_pg.v``
+     - final gate-level netlist with the scan chains, without and with the
+       supply connections
    * - SPEF
-     - ``sws.spef``
+     - ``sws_slow.spef``, ``sws_typ.spef``, ``sws_fast.spef``
      - parasitics extracted from the routed database
    * - SDC
      - ``sws_func.sdc``, ``sws_shift.sdc``, ``sws_capture.sdc``,
        ``sws_bist.sdc``
      - constraints by mode, written from ``constraints/`` with the port
        budgets resolved against the routed tree
+
+Not run: a chip router against the abstract's cut-outs, a read-back of
+``sws_pg.v``, a comparison of the GDS with the LEF.

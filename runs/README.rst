@@ -208,3 +208,103 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 7,920 router markers; 315 kit-deck violations
      - 0.783
      - `routing <routing.rst>`_
+   * - P13
+     - 06a45fd (4 threads)
+     - detailed placement, anchors without the read registers, no timing-driven passes
+     - -0.002
+     - not kept
+     - not judged
+     - not routed
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - P14
+     - 06a45fd
+     - detailed placement, the same on 8 threads
+     - -0.167
+     - -1.5
+     - not judged
+     - not routed
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - C14, G14
+     - 06a45fd with R12's tree script
+     - clock tree; global route with 0.4 over each bank, stopped in its extra passes
+     - -0.094 after the tree
+     - not kept
+     - +0.036 ns after the tree
+     - not finished
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - P15, C15
+     - a8bd1fa
+     - detailed placement with the read registers anchored; clock tree
+     - -0.300 placed, -0.290 after the tree
+     - -8.0 placed
+     - +0.031 ns after the tree (1,040 hold buffers)
+     - not routed
+     - not run
+     - 0.798 after the tree
+     - `closure <closure.rst>`_
+   * - G15
+     - a8bd1fa
+     - global route (0.45, 0.35, 0.15 and 0.25 over each bank), stopped in its extra passes
+     - not reached
+     - not reached
+     - not reached
+     - not finished
+     - not run
+     - 0.798
+     - `closure <closure.rst>`_
+   * - G15a, G15b
+     - experiments on C15
+     - global route with R12's reserves and 0.3 or 0.15 over each bank, repair left out
+     - -4.137, -4.142 (estimated)
+     - -719.6, -964.8 (estimated)
+     - -0.117, -0.110 ns (estimated)
+     - 2,653 and 2,677
+     - not run
+     - 0.798
+     - `closure <closure.rst>`_
+   * - P16, C16
+     - 0b219b0
+     - detailed placement with the quarter banks anchored and the new grid; clock tree
+     - -0.186 placed, -0.023 after the tree
+     - -0.8 placed
+     - +0.037 ns after the tree (1,023 hold buffers)
+     - not routed
+     - not run
+     - 0.696 placed, 0.799 after the tree
+     - `closure <closure.rst>`_
+   * - G16
+     - 0b219b0
+     - global route (0.45, 0.35, 0.15 and 0.25 over each bank); repair stopped
+     - -3.019 (estimated)
+     - -654.2 (estimated)
+     - -0.137 ns (estimated)
+     - 7,964
+     - not run
+     - 0.799
+     - `closure <closure.rst>`_
+   * - G16c, G16e
+     - experiments on C16
+     - global route with R12's reserves and 0.3 or 0.2 over each pair, repair left out
+     - -5.689, -4.675 (estimated)
+     - -1,551.5, -1,353.5 (estimated)
+     - -0.180, -0.184 ns (estimated)
+     - 3,883 and 2,802
+     - not run
+     - 0.799
+     - `closure <closure.rst>`_
+   * - G16d
+     - experiment on C16
+     - global route with R12's reserves and none over the banks, repair left out
+     - -2.208 (estimated)
+     - -134.2 (estimated)
+     - -0.182 ns (estimated)
+     - 479
+     - not run
+     - 0.799
+     - `closure <closure.rst>`_

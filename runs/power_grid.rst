@@ -181,6 +181,16 @@ that kept them off the upright banks during pdngen also blocked the banks'
 Metal4 to TopMetal1 stacks, and pdngen stopped with PDN-0233. We keep Metal5
 over the quarter banks only.
 
+The two pictures are ``flow/ir_map.py`` on full-toggle shift at its own power
+(330 mW), VSS, with the full scale at 1.6% of 1.2 V: R12's grid, where the
+hot rows line the banks' pin edges, and the new grid on the same placement.
+
+.. image:: ir_shift_vss_r12.png
+   :width: 600
+
+.. image:: ir_shift_vss_grid.png
+   :width: 600
+
 What failed or went unchecked
 -----------------------------
 

@@ -1,0 +1,154 @@
+Closure runs P13 to R16
+=======================
+
+These runs take the block from run R12 (7,920 router markers, no timing
+repair after the clock tree) towards a clean route. They start from a
+diagnosis of R12's global route, then change the placement, the global route
+and the grid, and add repair after global routing and a scripted ECO after
+detailed routing.
+
+Diagnosis of R12's global route
+-------------------------------
+
+``tools/route_crossings.py`` reads a global-routed database and its route
+segments, takes every net with a Metal5 segment across an upright bank column,
+traces the net through buffers and gates to the named registers, ports and
+macro pins at its ends, and sorts it by where it comes from. It also counts
+the Metal5 tracks that cross the whole column clear of the supply via stacks.
+On R12 (``build/flow/5_1_grt.odb`` and ``5_1_all.segments``):
+
+.. code-block:: text
+
+   column (um)  recon  crossbars  fill  address  BIST  scan  reset  clock  tie  other  total  tracks  free
+   116-234        315         68    56        4    31     2      0     47  114      0    637    1868  1315
+   239-358        315         65    55        6    30     2      0     47  139      0    659    1868  1315
+   596-714        124        316   128        8    69     2      1     43   78      0    769    1868  1315
+   719-838        116        312   125        8    77     2      1     43   75      0    759    1868  1315
+   1020-1139      113        373   133       11    98     1      0     59  122      1    911    2008  1416
+   1144-1263      120        366   129       11    98     1      0     59  119      1    904    2008  1416
+   1500-1619      238        336    96        8    59     3      1     30   95     10    876    1868  1315
+   1624-1743      229        329    90        8    57     3      0     30   82     13    841    1868  1315
+   1976-2094      232         79    79        3   120     3      1      6   99      1    623    1868  1315
+   2099-2218      232         72    76        3   119     3      1      6   87      1    600    1868  1315
+
+Three things stand out. The supply stacks leave 70% of the Metal5 tracks
+free across a column, while global routing counted 95% (adjustment 0.05), so
+it promised the detailed router about a third more than exists. A fifth of
+the crossings are nets from tie cells: every constant input of a bank has its
+own tie cell, and placement left them on the far side of the bank. And the
+placed design put whole register files on the wrong side of their banks. For
+bank F2, whose pins face channel 3, the read-data registers sat in channel 4
+and the write-data registers in channel 1, 900 um from the pins:
+
+.. code-block:: text
+
+   g_full_bank[2].u_bank   read_data[]   ch4 75, south band 53
+                           wdata_q[]     ch1 70, south band 58
+                           tie cells     ch4 and south band, none in ch3
+
+The placer's density force pushes cells off a macro to the nearer side,
+whatever their nets say, and nothing pulls them back across a 120 um bank.
+The reconstruction bus's 257 bits cross each column once, 200 to 315 times
+with its gating, on a 3.4 ns budget because both stages sat at the west edge.
+
+Anchors (runs P13 to P16)
+-------------------------
+
+``flow/anchors.tcl`` places, before global placement, every register and tie
+cell that meets a bank pin in the first 40 um of rows beside that pin (a read
+register is found through the two gates of the test bypass), the cells of
+the quarter banks in the rows above their north-facing pins, the
+reconstruction's first stage beside its west pins and its second stage beside
+its east pins. They are held during global placement and released for
+detailed placement. The one full-period hop of the bus then crosses the
+block, with two repeaters a bit in the channels.
+
+With the anchors, the timing-driven passes of global placement no longer pay
+for themselves. Their two virtual repairs took 36 of the stage's 37 minutes;
+without them global placement takes 40 seconds:
+
+.. code-block:: text
+
+   run  anchors                        global placement   setup after detailed placement
+   P10  none, timing-driven            37 min             +0.005 ns
+   P13  banks and edges, 4 threads     40 s               -0.002 ns (1 endpoint)
+   P14  the same, 8 threads            about 1 min        -0.167 ns (22 endpoints)
+   P15  with the read registers        about 1 min        -0.300 ns (60 endpoints)
+   P16  with the quarter banks         about 1 min        -0.186 ns (9 endpoints)
+
+P13 and P14 differ only in the thread count, which changes global
+placement's result. From P15 on, the worst paths are the banks' read paths,
+which the macros' early clock covers after the tree: after the clock tree's
+repair P15 reads -0.290 ns and P16 -0.023 ns of setup and +0.031 and +0.037
+ns of hold, with 1,040 and 1,023 hold buffers (963 in R12).
+
+Global route on the anchored placement (G16 to G16e)
+----------------------------------------------------
+
+The first global-route settings for the anchored placement kept 64% of the
+Metal5 tracks over each bank by a region adjustment, on top of layer
+reserves of 0.45, 0.35 and 0.15 on Metal2 to Metal4 taken from experience on
+other blocks. G16 ended with 7,964 overflows. Its second route spent most of
+its 35 minutes in the router's 25 extra passes, which each take 40 s to 1.5
+min at this overflow. Experiments on P16's clock tree (3 threads each, the
+repair left out) separated the two settings:
+
+.. code-block:: text
+
+   run   layer reserves (M2 M3 M4 M5 TM1)  Metal5 over banks    overflow (M2 / M3 / M4 / M5 / TM1)    setup, estimated
+   G16   0.45 0.35 0.15 0.15 0.10          0.25 on each bank    7,964 (595 / 101 / 3,419 / 3,189 / 660)   -3.019
+   G16c  0.30 0.25 0.10 0.10 0.05          0.3 on each pair     3,883 (273 / 31 / 1,758 / 1,670 / 151)    -5.689
+   G16e  0.30 0.25 0.10 0.10 0.05          0.2 on each pair     2,802 (206 / 13 / 1,265 / 1,178 / 140)    -4.675
+   G16d  0.30 0.25 0.10 0.10 0.05          none                 479 (0 / 2 / 212 / 265 / 0)               -2.208
+
+The clock route's share is added to each layer's reserve in the second
+route (0.067 on Metal2, 0.029 on Metal3, under 0.01 above). On P15's
+placement a reserve on each bank, 0.3 and 0.15 after the same layer reserves,
+gave 2,653 and 2,677 overflows (G15a, G15b); G14 and G15 (0.4 and 0.25 on each
+bank) were stopped in their extra passes. The congestion report of G15a shows
+why a reserve per bank hurts: it applies to the gcells that straddle a bank's
+edge and, twice, to the 4.8 um gap inside a pair, which sat at a capacity of 1
+with up to 5 nets. A reserve per pair, inset by one gcell (G16c, G16e),
+removed that but sent the nets that crossed the banks round through the
+channels, whose Metal4 then overflowed. Without a reserve over the banks
+(G16d) the anchored placement, which also has the new grid, needs less
+routing than R12's (749,243 against 884,052 units of demand, setup -2.208
+against -2.607 ns before repair), though its 479 overflows are above G11's
+247. The flow keeps G16d's settings.
+
+On G16d the Metal5 crossings per bank column fell to 464 to 829, from 600 to
+911 in G11. Tie cells no longer cross, and the reconstruction bus crosses the
+middle columns 143 to 183 times (the rest goes round in the bands). The
+largest group over the middle pairs is now the BIST traffic (263 to 332 nets),
+then the port crossbars (163 to 198):
+
+.. code-block:: text
+
+   column (um)  recon  crossbars  fill  address  BIST  scan  reset  clock  tie  other  total  free
+   116-234        282         73    15        0   149     1      1     13    1      0    535  1315
+   239-358        283         75    16        0   151     1      1     13    1      0    541  1315
+   596-714        143        164    44        0   263     3      2     43    0      0    662  1315
+   719-838        143        163    42        0   273     3      2     43    0      0    669  1315
+   1020-1139      153        198   105        0   332     2      0     37    0      2    829  1416
+   1144-1263      158        191   107        0   332     2      0     37    0      2    829  1416
+   1500-1619      182        182   195        0   155     1      2     19    2     10    748  1315
+   1624-1743      164        174   192        0   149     1      1     19    1     10    711  1315
+   1976-2094      178        108    76        0    85     1      1     11    2      3    465  1315
+   2099-2218      183        103    75        0    85     1      1     11    2      3    464  1315
+
+The BIST count takes every net whose ends name the BIST engine or a bank's
+BIST flags. The engine and its bank-side registers were not anchored, and
+that traffic is the next to place by its data flow.
+
+The two-pass clock route cannot count the clock's own use of each gcell edge
+in the second pass. Marking the other nets for an incremental route on top
+of the clock's, by disconnecting and reconnecting one pin of each, crashed
+the router (signal 11 in ``GlobalRouter::addDirtyNet``, on the first net it
+had not routed). The flow therefore reserves the clock's share of each layer
+instead, as above.
+
+Cell area grew with the anchors: 0.696 mm² of cells after detailed placement
+and 0.799 mm² after the tree in P16, against 0.700 mm² after the tree in C10.
+Detailed placement's slew and load repair inserts about 10,000 buffers
+(8,635 in P10) on the long nets between the anchored registers and the
+logic that feeds them.

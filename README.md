@@ -20,18 +20,28 @@ and clocking in the south band between the two quarter banks. The markers lie
 over the three middle pairs, where Metal5 is the only layer that crosses the
 banks. `doc/layout_placed.png` is the placed block of run P10.
 
-**Status: not signed off. Routed with open markers. RTL frozen at commit
-d29e439.** The full block runs from a clean `make final` to a routed
-database and GDS (run R12: clock network routed first, six detailed-route
-passes), and one whole `signoff run` (2 h 10 min on 8 threads, verdict SIGNOFF FAIL from stale pending rows that it then named, since removed) judged every check in func,
-shift, capture and bist at the slow, typical and fast corners. Function,
-structure, crossings, coverage, mutants, equivalence, the RTL and gate-level
-simulations, placement, macros, grid, parasitics, power and workload IR drop
-pass. Open are the routing (7,920 router markers, nearly all Metal5 shorts
-over the middle banks), antennas, DRC and LVS that follow from it, timing
-(no repair after global routing: setup -4.148 ns), slew and load, some clock
-skew items, and the shift-mode IR drop. Every miss stands in
-`signoff/pending` with its figure (see "Open" below).
+**Status: not signed off. The latest routed database is still run R12's
+(7,920 router markers); RTL frozen at commit d29e439.** R12 (flow commit
+ef6ed99) is the last run to reach a routed database, GDS and a whole
+`signoff run`: function, structure, crossings, coverage, mutants,
+equivalence, the RTL and gate-level simulations, placement, macros, grid,
+parasitics, power and workload IR drop passed, and routing, antennas, DRC,
+LVS, timing, slew and load, some clock skew items and the shift-mode IR drop
+were open. Its figures fill the table below where a later run has not
+replaced them.
+
+Since R12 the flow has changed in every stage (runs P13 to P16, record
+`runs/closure.rst`): registers and tie cells are anchored beside their bank
+pins and the reconstruction stages at the west and east edges, global
+placement takes one minute in place of 37, the grid's VDD-VSS short at the
+south pins, its TopVia2 faults and the VSS weakness are fixed
+(`runs/power_grid.rst`), global routing holds Metal5 over the banks to its
+free tracks and repairs setup and hold on its parasitics, the flow's SDC
+times the test-mode ports as shift and capture do, an ECO stage is in the
+chain, and `make signoff` runs the flow, the project's own checks, the
+hand-off views and the whole sign-off. The anchored placement is not yet
+routable: its global routes end with 2,653 to 7,964 overflows against R12's
+247, so no detailed route has been run on it (see Open).
 
 ## Targets and results
 
@@ -46,20 +56,23 @@ skew items, and the shift-mode IR drop. Every miss stands in
 | starting utilization | 52% | 52.0% | run P10 |
 | aspect ratio | 1.8:1, long side east-west | 1.8000 (die 2318.88 x 1288.27 um) | run P10 |
 | scan chains | 16 in 4 groups, balanced within 5% | 349 to 357 flops, 2.3% apart | run P10 |
-| placed timing, all modes | met | met in the flow's view (+0.005 ns after repair) | run P10 |
-| timing after the clock tree | met | setup -0.169 ns, hold +0.039 ns (flow's view, both corners) | run C10 |
+| placed timing, all modes | met | setup -0.186 ns (9 endpoints, banks' read paths, which the macros' early clock covers after the tree) in the flow's view; global placement 1 minute | run P16, commit 0b219b0 |
+| timing after the clock tree | met | setup -0.023 ns, hold +0.037 ns, 1,023 hold buffers (flow's view, both corners); R12's tree: -0.169 ns, +0.039 ns, 963 | run C16, commit 0b219b0 |
 | macros' clock ahead of bank registers | about 0.8 ns | 0.55 to 1.02 ns (slow), 0.19 to 0.53 ns (fast) | `make flow-clocks`, run C10 rebuilt at commit 1af77af |
 | clock insertion and skew | as planned, one tree a domain | core registers 3.603 to 4.286 ns (skew 0.684), macros 2.955 to 3.519 ns, ring 1.607 to 4.063 ns (one ring register 2.3 ns early) at the slow corner | `make flow-clocks`, run C10 rebuilt |
 | hold buffers | under 10% of cell area | 967 buffers, 14,080 um², 1.80% of 783,151 um² | `flow/check_hold_area.tcl`, run R12 |
-| global route | no overflow | 247 overflows with the clock network routed first; estimated setup -2.607 ns, hold -0.150 ns | run G11 |
+| global route | no overflow | 479 overflows on the anchored placement, estimated setup -2.208 ns before repair (G16d, the flow's settings since commit 30ee4e8); R12's placement 247 (G11) | runs G16d, G11 |
 | detailed route | no violation | 7,920 router markers after six passes (7,340 Metal5 shorts); 621 antenna nets | run R12 |
 | utilization, routed | reported | 62.2% (783,151 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run R12 |
-| static IR drop, full-toggle shift | under 2% at 1.25 times the power | 3.583% on VSS (0.858% on VDD) at 330 mW, limit 1.6% at the power itself; 1.50% on the placed database | `flow/check_shift_ir.tcl`, run R12 (miss) |
+| static IR drop, full-toggle shift | under 2% at 1.25 times the power | 3.583% on VSS (0.858% VDD) at 330 mW on R12's grid; 0.878% VSS and 0.802% VDD on R12's placement with the new grid, 1.10% and 1.00% at 1.25 times the power | `flow/check_shift_ir.tcl`, run R12 and the grid record (`runs/power_grid.rst`); not yet run on a routed database with the new grid |
 | static IR drop, workload | under 1.6% at workload power | 0.46% on VDD, 0.94% on VSS (worst nodes of sign-off's voltage files) | sign-off `ir`, run R12 |
 | shift edges of two groups | at least 8 ns apart | 8.029 ns (slow), 8.979 ns (fast), closest pair shift_clk3 to shift_clk0 | `flow/check_shift_edges.tcl`, run R12 |
 | timing in all four modes, routed, every corner | met | setup -4.148 ns (func, slow), hold -0.134 ns (func, slow), -0.463 ns (shift, slow); no repair after global routing | sign-off `slack`, run R12 (miss) |
 | scan shift, capture and shift on the final netlist | every chain | 70 of 70 checks pass, all 16 chains | `tests/run_scan_shift.sh` on the final database, run R12 |
 | four-state simulation after reset | no control output unknown | 38 of 38 checks pass | `tests/run_four_state.sh` on the final database, run R12 |
+| memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `make bist-ring-sim` on R12's final database |
+| hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | 1,259 pins as in the database, 1,824 Liberty values within tolerance, every net annotated (343 unconnected `clkload` outputs) | `make handoff handoff-check` on R12's final database |
+| CI | about 20 minutes | about 23 minutes in a clean clone with an empty HOME (flow to placement 17.6 minutes) | `.ci/run` at commit 0b219b0 |
 
 The mutant survivors: 1 and 92 keep a bank's BIST pins selected, which reach
 the same registers as the functional pins, so no port sees them; 7 changes
@@ -84,8 +97,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/sws.toml --only lock,design,bench,coverage,mutants`, the
 flow from synthesis through detailed placement with the floorplan and scan
 check and the placed timing in every mode, the clocking and BIST fault tests,
-the flow's own fault cases, and `signoff run --early` on the placed database.
-Its last line counts the steps.
+the flow's own fault cases, the four-state and scan shift simulations on the
+placed database, and `signoff run --early` on the placed database. Its last
+line counts the steps. It takes about 23 minutes.
 
 | command | what it does |
 |---|---|
@@ -94,14 +108,17 @@ Its last line counts the steps.
 | `make model` | the two Murphi models of the window protocol and their broken variants (outside CI, about 5 minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage, a database per stage under `build/flow/` |
 | `make flow-check` | the floorplan and scan check on the placed database |
-| `make cts`, `make route`, `make final` | the clock tree, routing (clock network first, six detailed-route passes, markers left open) and the final database, netlist, SPEF and GDS; about 1 h 10 min after placement on 8 to 14 threads |
-| `make eco` | timing repair on the routed database (`flow/eco.tcl`), outside the chain to the final database and not yet run |
-| `make handoff`, `make flow-shift-ir` | the hand-off views (GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF, SDC) and the shift-mode IR check, on the final database |
-| `make flow-final-checks`, `make flow-clocks` | hold-buffer area, shift edges at both corners and utilization on the final database; clock insertion and skew at register and macro pins on a built stage (`STAGE=`) |
-| `make scan-sim`, `make four-state` | the scan shift simulation of all 16 chains and the four-state simulation, on the placed database or on `DFT_DB` |
-| `make signoff` | the whole sign-off run on the final database (2 h 10 min on 8 threads, two hours of it the kit's decks; not yet passing, see Open) |
+| `make cts`, `make route`, `make eco`, `make final` | the clock tree, global routing with repair and detailed routing, the ECO on the routed database, and the final database, netlist, SPEF and GDS |
+| `make handoff`, `make handoff-check` | the hand-off views of the final database and their agreement check; `make handoff-check-faults` shows the check failing on wrong inputs |
+| `make flow-final-checks`, `make flow-shift-ir`, `make flow-timing-final` | hold-buffer area, shift edges at both corners and utilization; the shift-mode IR drop on both rails with a map picture of each; setup and hold of every mode at each corner, one a session |
+| `make flow-clocks` | clock insertion and skew at register and macro pins on a built stage (`STAGE=`) |
+| `make scan-sim`, `make four-state` | the scan shift simulation of all 16 chains and the four-state simulation on the placed database |
+| `make scan-sim-final`, `make bist-ring-sim` | the same scan simulation, and memory BIST through the register ring with a planted stuck bit, on the final database |
+| `make signoff` | the flow to the final database, the checks above on it, the hand-off views and the whole `signoff run`; exits non-zero on any miss and writes the figures to `build/signoff/figures.txt` (hours; not yet run from a clean checkout) |
 
 Each flow stage is redone only when the content of its inputs changes.
+`tools/route_crossings.py` tables the nets that cross each upright bank on
+Metal5 in a global route, by where they come from.
 
 ## Layout of the repository
 
@@ -119,55 +136,75 @@ Each flow stage is redone only when the content of its inputs changes.
 
 ## Open
 
-The figures are those of run R12 (commit ef6ed99 for the flow, RTL d29e439)
-and its whole sign-off run; `runs/routing.rst` has the record.
+Routed figures are those of run R12 (flow commit ef6ed99, RTL d29e439) and
+its whole sign-off run (`runs/routing.rst`); placement, clock-tree and
+global-route figures of the current flow are those of runs P16, C16 and G16d
+to G17 (`runs/closure.rst`). By the classes of the closure work:
 
-- Routing. Detailed routing stops after six passes with 7,920 markers, 7,340
-  of them Metal5 shorts over the three middle pairs of banks, where Metal5
-  is the only layer that crosses the banks: the reconstruction bus, whose
-  pipeline registers sit at the west edge, and the channels' east-west
-  traffic share it. Each pass takes 4 to 12 minutes on 14 threads, and the
-  markers were still falling (11,326, 8,606, 7,920 over the last three).
-  Global routing with the clock network first leaves 247 overflows, and does
-  not yet count the clock's own use of each gcell edge. Next: more passes
-  once the Metal5 demand over the banks fits (reserve Metal5 over the banks
-  in global routing so that it detours through the bands, or place the
-  reconstruction pipeline's second stage at the east edge so that the bus
-  crosses once between the stages), and the global-route reserves that the
-  detailed router needs on Metal2 and Metal3.
-- Antennas (621 nets), DRC and LVS (77 shorts, VDD with VSS among them)
-  follow from the open markers, except 60 TopVia2 width and space
-  violations at the supply pins on the long edges, which the grid script's
-  cuts under the TopMetal2 pins cause (flow/pdn.tcl). The kit's decks take
-  about two hours on this block; density was not checked.
-- Timing. Nothing repairs timing after the clock tree's repair, so sign-off
-  reads setup -4.148 ns, recovery -1.257 ns and hold -0.134 ns (func) and
-  -0.463 ns (shift) at the slow corner, with 441 slew and 431 load misses.
-  Experiment X11 repaired the same database's global-route parasitics to
-  -0.178 ns of setup and -0.031 ns of hold in about eight minutes; that
-  repair belongs in the global-route stage, and `flow/eco.tcl` after a
-  converged route.
-- Clocks: port skew of 1.236 ns on the two `test_clk` port registers in
-  shift and capture, 0.519 ns on one full-port response register, and
-  247.7 ps edges at `scan_frame`'s register at the typical corner. One ring
-  register is clocked 2.3 ns ahead of the ring tree's mean.
-- Shift-mode IR drop is 3.583% on VSS against 1.6% at full toggle (330 mW),
-  with its worst nodes in the channel between the first and second pairs near
-  (572, 699) um, where the workload analysis also finds VSS at twice the VDD
-  drop. The VSS grid's connection in that channel is the suspect; it has not
-  been traced.
-- Metal density is not judged by sign-off by default. The top metals' straps
-  were widened to reach 25%, but Metal5 over the upright banks holds only
-  signals and via pads, so chip-level fill is needed there (design review V5).
+1. Routability. The Metal5 crossings of R12's global route were tabled by
+   source against the tracks that the supply stacks leave (70%): tie cells
+   and whole register files on the wrong side of their banks made a third
+   of them. Anchoring the registers, ties and reconstruction stages removed
+   those, and the anchored placement needs 15% less routing, but its global
+   route still ends with 479 overflows (Metal4 212, Metal5 265; G16d). A
+   Metal5 reserve over the banks, meant to keep global routing to what the
+   detailed router can use, made it far worse (2,653 to 7,964). BIST traffic
+   (up to 332 nets a column) and the port crossbars are now the largest
+   groups across the middle pairs and are not yet placed by their data flow.
+   No detailed route has been run on the new flow, since it starts only from
+   a route without overflow; R12's 7,920 markers stand. The reconstruction
+   hop's slack after routing is not measured (before the tree it had
+   +5.2 ns). The floorplan change was reviewed against the specification
+   (design review W1 to W7); W3, W5 and W7 are still to be measured.
+2. Timing repair. Repair of slew, setup and hold on global-route parasitics
+   is in the flow (figures of G17 in `runs/closure.rst`), the flow's SDC holds
+   the test-mode ports to their shift and capture minimum delays (it reads
+   -0.47 ns at `scan_in[5]` on R12, as sign-off does), the ECO stage is in the
+   chain to the final database, and `make flow-timing-final` reports every mode
+   at each corner. None of it has run on a routed database, so sign-off's
+   R12 misses (setup -4.148 ns, recovery -1.257 ns, hold -0.463 ns in shift)
+   stand.
+3. Electrical. Each tie cell now stands beside its macro pin. R12's 441 slew
+   and 431 load misses stand until the next routed run.
+4. Antennas. Repair with diodes after global routing and again after detailed
+   routing is in the flow, with its time recorded; R12's 621 nets stand.
+5. Clocks. The port-register skew of the `test_clk` registers (1.236 ns),
+   the 0.519 ns at one response register, `scan_frame`'s 247.7 ps edges and
+   the early ring register are not yet fixed in the clock-tree script.
+6. Power grid. The first TopMetal2 strap overlapped the south VSS pins (a
+   VDD-VSS short and the 60 TopVia2 faults); the VSS straps fell into the
+   banks' pin-edge halos (the VSS weakness). Both are fixed in
+   `flow/pdn.tcl` and checked on the grid stage with the kit's deck and on
+   R12's placement with the grid rebuilt (shift 0.878% VSS, 1.10% at 1.25
+   times; `runs/power_grid.rst`). Sign-off's IR check and the workload at
+   1.25 times have not run on a routed database with the new grid. Metal5
+   straps in the bands were weighed and not added (3.5% less resistance,
+   75 to 105 tracks a band).
+7. DRC and LVS. R12's 315 kit-deck violations and 77 LVS shorts stand; the
+   grid's share of them is fixed but unproven on a routed block. Metal
+   density was not checked: sign-off's decks leave it out by default, and
+   Metal5 over the banks holds only signals and via pads (design review V5).
+8. `make signoff` now runs the flow, the own checks, the hand-off views and
+   the whole sign-off, and exits non-zero on any miss. It has not been run
+   from a clean checkout, since the route does not converge.
+9. CI takes about 23 minutes in a clean clone (it took 60 to 75): global
+   placement's timing-driven passes took 36 of its 37 minutes, and with the
+   anchors they are no longer needed. Every check that CI made stays in it.
+10. The BIST fault SRAM model is in `tests/cases/`. Mutant 19 still
+    survives: it raises a quarter bank's read enable during BIST writes, and
+    simulation of every testbench run and of BIST aborts at every March
+    element found no output that differs at any clock edge, so no test can
+    see it; sign-off's proof of it stops without an answer. The mutant bar
+    passes with 27 of 30.
+
+Other open points:
+
 - The turned banks' supply stripes are joined to TopMetal1 on every second
-  stripe only (design review V1). This relies on the stripes of one pin being
-  joined inside the SRAM, which the abstract does not show.
+  stripe only (design review V1), which relies on the stripes of one pin
+  being joined inside the SRAM, which the abstract does not show.
 - The scan enable's path from its `test_clk` register to the scan flops is
-  held constant by case analysis in every sign-off mode, so only the flow's SDC
-  times it.
-- CI runs the flow to placement only (about an hour on this machine, of which
-  global placement's timing-driven passes take 40 minutes); routing, the
-  final checks and the whole sign-off run are run by hand with the commands
-  above.
-- The RTL is frozen at commit d29e439. Later RTL changes need a reason from a
-  report, a review or a failing test.
+  held constant by case analysis in every sign-off mode, so only the flow's
+  SDC times it.
+- Global placement's result depends on the thread count (P13 and P14 differ
+  only in 4 against 8 threads); the flow runs at `FLOW_THREADS` (8 by default).
+- The RTL is frozen at commit d29e439.
