@@ -308,3 +308,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - 0.799
      - `closure <closure.rst>`_
+   * - G17
+     - 30ee4e8
+     - global route with repair and antenna diodes on C16
+     - -0.099 (estimated)
+     - -0.484 (estimated)
+     - +0.013 ns (estimated, fast)
+     - 479 before repair, not read after
+     - not run
+     - 0.820
+     - `closure <closure.rst>`_

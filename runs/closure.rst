@@ -152,3 +152,46 @@ and 0.799 mm² after the tree in P16, against 0.700 mm² after the tree in C10.
 Detailed placement's slew and load repair inserts about 10,000 buffers
 (8,635 in P10) on the long nets between the anchored registers and the
 logic that feeds them.
+
+Where G16d overflows
+--------------------
+
+Of G16d's 441 congested gcell edges, most lie in channel 3 and over the
+half-bank pair beside it (x 1000 to 1620 um, y 200 to 1000 um), and a few at
+channel 1's edges (x 600 um). The nets named most often in them are the
+crossbar's bank data (``full_bank_data``, 86), the half banks' read data (67)
+and the full banks' SRAM read data between the macro pins and the anchored
+read registers (52), then the banks' next address (22). Channel 3 carries
+the read data of F2 and of both half banks towards the north band while the
+half pair's own crossbar traffic crosses it, and the anchored strips put
+about 270 pin nets of each bank through the first gcells beside its edge.
+The next placement change should spread the half banks' read registers and
+the crossbar's first stage over both of the pair's channels.
+
+Repair after global routing (G17)
+---------------------------------
+
+G17 is the global-route stage of the flow at commit 30ee4e8 on C16, with the
+settings of G16d, repair on its parasitics inside an incremental route, and
+antenna repair (8 threads, 33 minutes, of which the router's 25 extra passes
+took about 15):
+
+.. code-block:: text
+
+   step                     setup slow (ns)       hold slow / fast (ns)   changes
+   after global route       -2.208 (TNS -134.2)   -0.095 / -0.182
+   repair_design            -0.829 (TNS -105.9)   -0.399 / -0.285         362 buffers in 315 nets, 115 resized
+   repair_timing -setup     +0.018                -0.399 / -0.285         44 buffers, 10 removed, 125 resized
+   repair_timing -hold      +0.018                +0.121 / +0.100         138 hold buffers (819 endpoints)
+   incremental route, antennas  -0.099 (TNS -0.484)  +0.065 / +0.013      186 diodes, 48 s
+
+After the incremental route and the diodes, ``check_antennas`` finds no net
+over the ratio, 15 pins over the 1 ns slew limit of the flow's SDC (worst
+1.63 ns on a bank register gate's enable) and 3 SRAM read-data pins over their
+0.06 pF load limit, against 441 and 431 misses at sign-off on R12. The worst
+setup path is a recovery check: the core reset's synchronizer drives
+``u_full0_port.rsp_data`` through a chain of seven ``buf_1`` fan-out buffers
+that slew repair built (8.95 ns arrival). The incremental route does not
+write a congestion report, so the overflow after repair was not read; the
+route before repair had 479. Cells: 0.820 mm², 45,466 instances. No detailed
+route was started, because the route still overflows.

@@ -61,7 +61,8 @@ routable: its global routes end with 2,653 to 7,964 overflows against R12's
 | macros' clock ahead of bank registers | about 0.8 ns | 0.55 to 1.02 ns (slow), 0.19 to 0.53 ns (fast) | `make flow-clocks`, run C10 rebuilt at commit 1af77af |
 | clock insertion and skew | as planned, one tree a domain | core registers 3.603 to 4.286 ns (skew 0.684), macros 2.955 to 3.519 ns, ring 1.607 to 4.063 ns (one ring register 2.3 ns early) at the slow corner | `make flow-clocks`, run C10 rebuilt |
 | hold buffers | under 10% of cell area | 967 buffers, 14,080 um², 1.80% of 783,151 um² | `flow/check_hold_area.tcl`, run R12 |
-| global route | no overflow | 479 overflows on the anchored placement, estimated setup -2.208 ns before repair (G16d, the flow's settings since commit 30ee4e8); R12's placement 247 (G11) | runs G16d, G11 |
+| global route | no overflow | 479 overflows on the anchored placement (G16d, the flow's settings since commit 30ee4e8); R12's placement 247 (G11) | runs G16d, G11 |
+| timing after global routing and repair | met | setup -0.099 ns (TNS -0.484, a recovery check), hold +0.065 ns slow and +0.013 ns fast, estimated; 186 antenna diodes, no net over the ratio | run G17, commit 30ee4e8 |
 | detailed route | no violation | 7,920 router markers after six passes (7,340 Metal5 shorts); 621 antenna nets | run R12 |
 | utilization, routed | reported | 62.2% (783,151 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run R12 |
 | static IR drop, full-toggle shift | under 2% at 1.25 times the power | 3.583% on VSS (0.858% VDD) at 330 mW on R12's grid; 0.878% VSS and 0.802% VDD on R12's placement with the new grid, 1.10% and 1.00% at 1.25 times the power | `flow/check_shift_ir.tcl`, run R12 and the grid record (`runs/power_grid.rst`); not yet run on a routed database with the new grid |
@@ -157,17 +158,23 @@ to G17 (`runs/closure.rst`). By the classes of the closure work:
    +5.2 ns). The floorplan change was reviewed against the specification
    (design review W1 to W7); W3, W5 and W7 are still to be measured.
 2. Timing repair. Repair of slew, setup and hold on global-route parasitics
-   is in the flow (figures of G17 in `runs/closure.rst`), the flow's SDC holds
+   is in the flow: on G17 it took estimated setup from -2.208 to -0.099 ns
+   and hold to +0.013 ns at the fast corner in about ten minutes, and the
+   worst path left is a recovery check through a chain of `buf_1` reset
+   buffers, the flow's SDC holds
    the test-mode ports to their shift and capture minimum delays (it reads
    -0.47 ns at `scan_in[5]` on R12, as sign-off does), the ECO stage is in the
    chain to the final database, and `make flow-timing-final` reports every mode
    at each corner. None of it has run on a routed database, so sign-off's
    R12 misses (setup -4.148 ns, recovery -1.257 ns, hold -0.463 ns in shift)
    stand.
-3. Electrical. Each tie cell now stands beside its macro pin. R12's 441 slew
-   and 431 load misses stand until the next routed run.
-4. Antennas. Repair with diodes after global routing and again after detailed
-   routing is in the flow, with its time recorded; R12's 621 nets stand.
+3. Electrical. Each tie cell now stands beside its macro pin. After repair
+   at global routing G17 has 15 pins over the flow's 1 ns slew limit and 3
+   SRAM read-data pins over their load limit; R12's 441 slew and 431 load
+   misses at sign-off stand until the next routed run.
+4. Antennas. Repair with diodes after global routing (G17: 186 diodes in
+   48 s, no net left over the ratio) and again after detailed routing is in
+   the flow; R12's 621 nets stand until a routed run.
 5. Clocks. The port-register skew of the `test_clk` registers (1.236 ns),
    the 0.519 ns at one response register, `scan_frame`'s 247.7 ps edges and
    the early ring register are not yet fixed in the clock-tree script.
