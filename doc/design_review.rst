@@ -322,9 +322,13 @@ check needs the routed design.
        placement it is 57% full, 60 to 80% between y 320 and 680 um, against
        a density of 0.45 elsewhere.
      - medium
-     - Anchors packed from both ends of a row never overlap. Utilization of
-       the channel after the tree and repair is to be read.
-     - not yet measured
+     - Anchors packed from both ends of a row never overlap. After the tree
+       and the repair at global routing the east channel is 80.2% full
+       (94.2% between y 320 and 680 um) and the west one 78.3%, so the edge
+       channels stay a congestion risk and the reconstruction stages need
+       more room, for example two rows of anchors per bit pair spread over
+       the whole zone height.
+     - run G17 (cell area in the channels); open
    * - **W6** Bank read-clock branches follow the misplaced read registers.
      - With F5's read registers spread from x 887 to 1333 um, its gated read
        clock crossed the half-bank pair.

@@ -156,7 +156,9 @@ to G17 (`runs/closure.rst`). By the classes of the closure work:
    a route without overflow; R12's 7,920 markers stand. The reconstruction
    hop's slack after routing is not measured (before the tree it had
    +5.2 ns). The floorplan change was reviewed against the specification
-   (design review W1 to W7); W3, W5 and W7 are still to be measured.
+   (design review W1 to W7). The edge channels that hold the reconstruction
+   stages are 78 to 80% full after repair (94% in the east between y 320
+   and 680 um, W5), and W3, W4 and W7 are still to be measured.
 2. Timing repair. Repair of slew, setup and hold on global-route parasitics
    is in the flow: on G17 it took estimated setup from -2.208 to -0.099 ns
    and hold to +0.013 ns at the fast corner in about ten minutes, and the
