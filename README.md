@@ -39,9 +39,11 @@ south pins, its TopVia2 faults and the VSS weakness are fixed
 free tracks and repairs setup and hold on its parasitics, the flow's SDC
 times the test-mode ports as shift and capture do, an ECO stage is in the
 chain, and `make signoff` runs the flow, the project's own checks, the
-hand-off views and the whole sign-off. The anchored placement is not yet
-routable: its global routes end with 2,653 to 7,964 overflows against R12's
-247, so no detailed route has been run on it (see Open).
+hand-off views and the whole sign-off. The anchored placement needs less
+routing than R12's, and repair at global routing brings its estimated setup
+to -0.099 ns and hold to +0.013 ns with no antenna left (run G17, commit
+30ee4e8), but its global route still ends with 479 overflows (R12's had
+247), so no detailed route has been run on it (see Open).
 
 ## Targets and results
 
