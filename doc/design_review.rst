@@ -316,7 +316,8 @@ check needs the routed design.
      - The input ports are timed with a minimum delay of 0 against the mean
        clock arrival, and hold repair puts any delay cells in the west
        channel.
-     - run G17 and the sign-off's hold at the fast corner (not yet run)
+     - run G17 (flow's view, estimated: hold +0.013 ns at the fast corner
+       over every path); sign-off's hold not yet run on the new flow
    * - **W5** The east edge channel is tight.
      - It is 70.8 um wide against 85.6 um in the west, and after detailed
        placement it is 57% full, 60 to 80% between y 320 and 680 um, against
