@@ -63,6 +63,44 @@ clock_tree_synthesis \
 detailed_placement
 estimate_parasitics -placement
 
+# Clock repeaters
+# The tree builder stops dividing a region at 8 sinks, wires a sink that found no cluster
+# partner straight to the branch point, and clusters clock gates over up to 1.5 mm. Registers
+# placed away from the rest of their subtree hung up to 1.1 mm from their buffer, with edges
+# of up to 0.5 ns at the frame marker flop by the south pins. The full-resolution port gate
+# hung at the end of 1.2 mm of group 1 wire, which is estimated slower than it routes, so
+# after routing its 550 registers came out up to 0.52 ns ahead of the mean. Each group of
+# register or gate clock pins with edges over 120 ps at the slow corner gets a buffer beside
+# it and repeaters every 250 um back to its driver. The repeaters alone put the pins up to 0.5 ns late, so each chain's input then
+# moves up its subtree to the buffer whose arrival keeps a register at its subtree's mean and
+# a gate at its arrival before. A second pass takes any pin that the first one slowed.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set chains [clock_chains 0.12 80 250 sg13g2_buf_8]
+  if {![llength $chains]} break
+  estimate_parasitics -placement
+  set added {}
+  set moves {}
+  foreach chain $chains {
+    set move [choose_chain_tap $chain 250 added]
+    if {[llength $move]} {
+      lappend moves $move
+    }
+  }
+  foreach move $moves {
+    lassign $move input net
+    $input disconnect
+    $input connect $net
+  }
+  estimate_parasitics -placement
+  foreach move $moves {
+    extend_chain [lindex $move 0] 250 sg13g2_buf_8
+  }
+  estimate_parasitics -placement
+  puts "Clock repeaters, pass $pass: [llength $chains] groups of slow clock pins, [llength $moves] moved up their subtree"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Group balance
 # The tree builder balances each group's own tree but not the four group gates against each
 # other: their registers' means came out 0.6 ns apart. Buffers ahead of the earlier groups'
@@ -121,19 +159,38 @@ foreach pass {1 2} {
 }
 report_macro_leads
 
-# Ring tree delay
+# Ring and sequencer delay
 # Scan chains link ring and core registers, and functional mode times those links over the
 # 2.5 ns between the nearest ring and core edges, so the ring tree is delayed to the core
-# tree's mean insertion. In shift mode the ring registers then also match group 3.
-set ring_gate_clock [get_pins u_clocking.u_ring_group_gate.u_cell/CLK]
+# tree's mean insertion. The delay goes in at the ring root, ahead of both the ring gate and
+# the ring reset synchronizer. Below the gate it left the synchronizer 2.3 ns ahead of every
+# other ring register. In shift mode the ring registers then also match group 3.
+# In the scan modes test_clk clocks the frame sequencer straight from its pin and both reset
+# synchronizers through the roots, at the core insertion. The sequencer's branch is delayed
+# to the core mean too, or its scan enable registers, the only test_clk registers on a port,
+# sit 1.1 ns ahead of the test_clk mean.
 set core_mean [mean_arrival [tree_registers core_clk] max]
-for {set count 1} {$count <= 6} {incr count} {
-  set ring_mean [mean_arrival [tree_registers ring_clk] max]
-  set step [expr {$core_mean - $ring_mean}]
-  puts [format "Ring tree: core mean %.3f ns, ring mean %.3f ns" $core_mean $ring_mean]
-  if {$step < 0.5} break
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $ring_gate_clock -buffer_name ring_clock_delay_$count
-  estimate_parasitics -placement
+set ring_root [[[sta::sta_to_db_inst [get_cells u_clocking.u_ring_root_mux.u_cell]] findITerm X] getNet]
+set sequencer [tree_registers test_clk]
+set delayed [dict create \
+  ring [list [tree_registers ring_clk] [net_loads $ring_root]] \
+  sequencer [list $sequencer [lsort -unique [lmap pin $sequencer {branch_input $pin}]]]]
+dict for {branch items} $delayed {
+  lassign $items registers pins
+  for {set count 1} {$count <= 8} {incr count} {
+    set mean [mean_arrival $registers max]
+    puts [format "Delay of the %s branch: core mean %.3f ns, branch mean %.3f ns" $branch $core_mean $mean]
+    set step [expr {$core_mean - $mean}]
+    if {$step > 0.45} {
+      set cell sg13g2_dlygate4sd3_1
+    } elseif {$step > 0.2} {
+      set cell sg13g2_dlygate4sd1_1
+    } else {
+      break
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name ${branch}_clock_delay
+    estimate_parasitics -placement
+  }
 }
 detailed_placement
 estimate_parasitics -placement

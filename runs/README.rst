@@ -318,3 +318,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - 0.820
      - `closure <closure.rst>`_
+   * - C18
+     - the clock-tree script of this record's commit
+     - clock tree on P16 with the sequencer and ring delays and clock repeaters
+     - -0.082 after the tree
+     - -0.082
+     - +0.036 ns after the tree (800 hold buffers)
+     - not routed
+     - not run
+     - not read
+     - `closure <closure.rst>`_

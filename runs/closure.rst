@@ -195,3 +195,42 @@ that slew repair built (8.95 ns arrival). The incremental route does not
 write a congestion report, so the overflow after repair was not read; the
 route before repair had 479. Cells: 0.820 mm², 45,466 instances. No detailed
 route was started, because the route still overflows.
+
+Clock tree (C18)
+----------------
+
+Three of sign-off's clock misses on R12 came from the tree, and one from its
+routing. In the scan modes ``test_clk`` clocks the frame sequencer almost
+straight from its pin (about 0.5 ns) while the tree builder balanced the
+core reset synchronizer to the core tree (3.8 ns), so the two port
+registers of ``test_clk`` sat 1.1 ns ahead of its mean. The ring tree's delay
+cells sat below the ring gate, leaving the ring reset synchronizer on the
+ring root 2.3 ns early. The tree builder wires a sink that finds no cluster
+partner straight to its branch point: ``scan_frame``'s register by the south
+pins hung 1.1 mm from its buffer (0.48 ns edge at typical), like 40 to 60
+other registers. And it clusters clock gates over up to 1.5 mm: the
+full-resolution port gate hung at the end of 1.24 mm of unbuffered group 1
+wire, which routed faster than estimated and put its 550 registers 0.52 ns
+ahead of the mean.
+
+``flow/cts.tcl`` now delays the sequencer's branch and the ring root to the
+core mean, and gives every clock pin whose edge exceeds 120 ps at the slow
+corner a buffer beside it with repeaters every 250 um back to its driver,
+moving each chain's input up its subtree so that a register stays at its
+subtree's mean. On P16 (C18, commit of this record, against C16):
+
+.. code-block:: text
+
+   figure (limit)                               C16              C18
+   test_clk port registers from the mean, slow  about -1.1 ns    -0.162 ns
+   core_clk port registers from the mean, slow  not read         +0.395 ns
+   ring tree spread, slow                       one register 2.3 ns early   0.071 ns
+   slowest register clock edge, slow            not read         under 0.154 ns (macro A_CLK 0.169)
+   setup / hold after the stage (flow's view)   -0.023 / +0.037  -0.082 / +0.036
+   hold buffers                                 1,023            800
+
+The C16 column's port and ring figures are those of the same scripts on
+P14's placement (a clock-tree experiment on 4 threads: 1.106 ns and -2.316 ns
+before, 0.077 ns and within 0.035 ns after). Sign-off has not judged the new
+tree, and whether the gate chains hold the full-port registers at the mean
+after routing is not known until a routed run.
