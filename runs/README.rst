@@ -319,7 +319,7 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 0.820
      - `closure <closure.rst>`_
    * - C18
-     - the clock-tree script of this record's commit
+     - 1e0ce1e
      - clock tree on P16 with the sequencer and ring delays and clock repeaters
      - -0.082 after the tree
      - -0.082

@@ -217,7 +217,7 @@ ahead of the mean.
 core mean, and gives every clock pin whose edge exceeds 120 ps at the slow
 corner a buffer beside it with repeaters every 250 um back to its driver,
 moving each chain's input up its subtree so that a register stays at its
-subtree's mean. On P16 (C18, commit of this record, against C16):
+subtree's mean. On P16 (C18, commit 1e0ce1e, against C16):
 
 .. code-block:: text
 

@@ -59,9 +59,9 @@ to -0.099 ns and hold to +0.013 ns with no antenna left (run G17, commit
 | aspect ratio | 1.8:1, long side east-west | 1.8000 (die 2318.88 x 1288.27 um) | run P10 |
 | scan chains | 16 in 4 groups, balanced within 5% | 349 to 357 flops, 2.3% apart | run P10 |
 | placed timing, all modes | met | setup -0.186 ns (9 endpoints, banks' read paths, which the macros' early clock covers after the tree) in the flow's view; global placement 1 minute | run P16, commit 0b219b0 |
-| timing after the clock tree | met | setup -0.082 ns, hold +0.036 ns, 800 hold buffers (flow's view, both corners); C16 before the tree changes: -0.023 ns, +0.037 ns, 1,023 | run C18 |
+| timing after the clock tree | met | setup -0.082 ns, hold +0.036 ns, 800 hold buffers (flow's view, both corners); C16 before the tree changes: -0.023 ns, +0.037 ns, 1,023 | run C18, commit 1e0ce1e |
 | macros' clock ahead of bank registers | about 0.8 ns | 0.55 to 1.02 ns (slow), 0.19 to 0.53 ns (fast) | `make flow-clocks`, run C10 rebuilt at commit 1af77af |
-| clock insertion and skew | port registers within 0.5 ns of their clock's mean | `test_clk` -0.162 ns, `core_clk` +0.395 ns, ring tree spread 0.071 ns, slowest register edge under 154 ps (slow) | `make flow-clocks` with `MODE=`, run C18 |
+| clock insertion and skew | port registers within 0.5 ns of their clock's mean | `test_clk` -0.162 ns, `core_clk` +0.395 ns, ring tree spread 0.071 ns, slowest register edge under 154 ps (slow) | `make flow-clocks` with `MODE=`, run C18, commit 1e0ce1e |
 | hold buffers | under 10% of cell area | 967 buffers, 14,080 um², 1.80% of 783,151 um² | `flow/check_hold_area.tcl`, run R12 |
 | global route | no overflow | 479 overflows on the anchored placement (G16d, the flow's settings since commit 30ee4e8); R12's placement 247 (G11) | runs G16d, G11 |
 | timing after global routing and repair | met | setup -0.099 ns (TNS -0.484, a recovery check), hold +0.065 ns slow and +0.013 ns fast, estimated; 186 antenna diodes, no net over the ratio | run G17, commit 30ee4e8 |
