@@ -18,7 +18,9 @@ position, with channels between them that carry the buses north and south.
 The read ports sit in the north band, and the fill, decimators, BIST, ring
 and clocking in the south band between the two quarter banks. The markers lie
 over the three middle pairs, where Metal5 is the only layer that crosses the
-banks. `doc/layout_placed.png` is the placed block of run P10.
+banks. `doc/layout_placed.png` is the placed block of run P16 (commit
+0b219b0), with the anchored register strips beside the bank pins and the
+reconstruction stages at the west and east edges.
 
 **Status: not signed off. The latest routed database is still run R12's
 (7,920 router markers); RTL frozen at commit d29e439.** R12 (flow commit
