@@ -68,7 +68,7 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name upright_bank_grid -macro -orient {R90 R270} \
   -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid upright_bank_grid -layers {Metal4 TopMetal1}
+add_pdn_connect -grid upright_bank_grid -layers {Metal4 TopMetal1} -max_rows 3
 
 # Quarter banks
 # In their own orientation the supply pins run upright on Metal4, so Metal5 straps cross
@@ -84,9 +84,14 @@ pdngen
 # Via thinning over the upright banks
 # Each via stack from a bank's Metal4 supply stripe to TopMetal1 leaves a Metal5 pad, and the
 # stripes repeat every 5.6 um, so a wire crossing a bank on Metal5 loses about 60% of its
-# tracks to them. Metal5 is the only free layer across the banks, so the stacks on every
-# second stripe of each net are removed. The stripes of one supply pin are joined inside the
-# SRAM, and each bank keeps over 30 stacks a net.
+# tracks to them. Metal5 is the only free layer across the banks. With the stacks on every
+# second stripe of each net removed, 70% of the tracks crossed a bank clear of them
+# (tools/route_crossings.py), and the anchored placement still overflowed there, so only the
+# stacks on every fourth stripe of each net are kept, each with three rows of Via4 cuts
+# (-max_rows above), whose Metal5 pad is 1.46 um high rather than 2.6 um: 85% of the tracks
+# are then clear. The stripes of one supply pin are joined inside the SRAM, and each bank
+# keeps 8 (half) or 17 (full) stacks a net on each of its TopMetal1 straps. Pdngen joins the stacks
+# through Metal5 patches, which go with the removed stacks.
 set stripe_pitch [expr {int(11.24 * $dbu)}]
 set upright {}
 foreach inst [$block getInsts] {
@@ -97,15 +102,18 @@ foreach inst [$block getInsts] {
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getBlockVia]
-      set bottom [expr {$via eq "NULL" ? [[$box getTechVia] getBottomLayer] : [$via getBottomLayer]}]
-      if {[$bottom getName] ni {Metal4 Metal5}} continue
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set bottom [expr {$via eq "NULL" ? [[$box getTechVia] getBottomLayer] : [$via getBottomLayer]}]
+        if {[$bottom getName] ni {Metal4 Metal5}} continue
+      } elseif {[[$box getTechLayer] getName] ne "Metal5"} {
+        continue
+      }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       foreach bank $upright {
         if {$x > [$bank xMin] && $x < [$bank xMax] && $y > [$bank yMin] && $y < [$bank yMax]} {
-          if {int(($y - [$bank yMin]) / $stripe_pitch) % 2} {
+          if {int(($y - [$bank yMin]) / $stripe_pitch) % 4} {
             odb::dbSBox_destroy $box
           }
           break
