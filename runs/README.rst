@@ -328,3 +328,33 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - not read
      - `closure <closure.rst>`_
+   * - G18
+     - b2cf41d
+     - global route with repair on C18; stopped in the antenna repair's incremental route (GRT-0232)
+     - -3.990 before repair, -0.017 after (estimated)
+     - -0.017 after repair (estimated)
+     - +0.100 ns after repair (estimated, fast)
+     - 438
+     - not run
+     - not kept
+     - `closure <closure.rst>`_
+   * - G18b
+     - experiment on C18 (4 threads)
+     - global route with the stacks over the banks on every fourth stripe, removed in the database
+     - -0.309 (estimated)
+     - -2.130 (estimated)
+     - +0.080 ns (estimated, fast)
+     - 128
+     - not run
+     - not kept
+     - `closure <closure.rst>`_
+   * - P19, C19, G19
+     - 9a6e106
+     - grid with fewer stacks over the banks; detailed placement, clock tree, global route with repair and diodes
+     - +0.089 after the tree, -0.165 after global routing (estimated)
+     - -0.867 (estimated)
+     - +0.030 ns after the tree (956 hold buffers), +0.051 ns after global routing (estimated, fast)
+     - 8
+     - not run
+     - 0.696 placed, 0.804 after the tree, 0.820 routed globally
+     - `closure <closure.rst>`_

@@ -234,3 +234,54 @@ P14's placement (a clock-tree experiment on 4 threads: 1.106 ns and -2.316 ns
 before, 0.077 ns and within 0.035 ns after). Sign-off has not judged the new
 tree, and whether the gate chains hold the full-port registers at the mean
 after routing is not known until a routed run.
+
+Fewer supply stacks over the banks (G18, G18b, G19)
+---------------------------------------------------
+
+G18 is the flow at commit b2cf41d on C18 (8 threads). Its route overflowed
+much as G17's had, and the antenna repair's own incremental route then
+stopped the stage (``GRT-0232 Routing congestion too high``, 51 minutes in,
+after 199 diodes), so no database was written. Its congestion report places
+the overflow in the gcells of the middle banks that lie under the TopMetal1
+straps, 25 to 45 um inside each bank's pin edge, and at the pin edges of F1,
+F2, F6 and the half banks. There the router counts 7 of a gcell's 17 Metal5
+tracks, and 1 to 3 where two pads meet: it takes the supply stacks' Metal5
+pads off its capacity gcell by gcell. Each kept stack had six rows of Via4
+cuts and a Metal5 pad 2.6 um high, one on every second stripe of each net.
+
+``flow/pdn.tcl`` now keeps the stacks on every fourth stripe of each net
+and gives each three rows of Via4 cuts (``add_pdn_connect -max_rows 3``),
+whose Metal5 pad is 1.46 um high. Pdngen joins such a stack through a Metal5
+patch of that height, which goes with each removed stack. A full bank keeps
+17 stacks a net on each of its two TopMetal1 straps and a half bank 8 (VDD)
+or 10 (VSS), each of 51 Via4 cuts; the stripes of one supply pin are joined
+inside the SRAM. ``tools/route_crossings.py`` counts the Metal5 tracks that
+cross a column clear of the supply shapes (it takes a via's whole outline,
+so it overstates the new pads):
+
+.. code-block:: text
+
+   column      tracks   clear before   clear after
+   full bank   1,868    1,315 (70%)    1,595 (85%)
+   half bank     993      696 (70%)      844 (85%)
+
+.. code-block:: text
+
+   run   placement and tree                       stacks                  overflow (M3/M4/M5/TM1)     demand    setup before / after repair, estimated   hold slow / fast after
+   G18   C18 (P16, 6 threads)                     every 2nd, 6 rows       438 (1 / 174 / 262 / 1)     750,717   -3.990 / stage stopped in antenna repair   +0.121 / +0.100 before it
+   G18b  C18, stacks removed in the database      every 4th, 6 rows       128 (0 / 20 / 108 / 0)      710,181   not kept / -0.309 (TNS -2.130)           +0.130 / +0.080
+   G19   P19 and C19 (8 threads, commit below)    every 4th, 3 rows       8 (0 / 0 / 8 / 0)           710,895   -1.037 / -0.165 (TNS -0.867)             +0.119 / +0.051
+
+G18b is an experiment on 4 threads: C18's database with the stacks that the
+new rule removes taken out, and its 6-row pads kept. G19 is the flow with the
+new grid script from the grid stage on (commit 9a6e106, 8 threads, 44
+minutes from the grid to the end of global routing): P19 anchored 2,998
+cells beside the macro pins and 514 beside the edge pins, its cells cover
+0.696 mm² placed, 0.804 mm² after the tree (C19: setup +0.089 ns, hold
++0.030 ns, 956 hold buffers, flow's view) and 0.820 mm² after repair at
+global routing. In G19 repair took setup from -1.037 ns to +0.035 ns and hold
+to +0.131 ns slow and +0.059 ns fast; the incremental route and 104 antenna
+diodes (44 s) left -0.165 ns (TNS -0.867 ns). Its eight overflows are single
+tracks on Metal5 over the half banks and F2, each in a gcell under a
+TopMetal1 strap that holds a pad (capacity 3), and all 25 congestion passes
+ran.
