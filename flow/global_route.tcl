@@ -18,12 +18,16 @@ proc report_slack {label} {
 # Layers
 # Metal2 and Metal3 carry the cells' pins and keep the largest reserves.
 #
-# Metal5 over the upright banks gets no reserve of its own, although the supply stacks
-# leave only 70% of its tracks free across a bank (tools/route_crossings.py). On the
-# anchored placement of run P16, a reserve there sent the crossing nets round through the
-# channels, whose upright layers then overflowed: 3,883 overflows with 0.3 over each pair
-# of banks, 2,802 with 0.2, and 479 with none (runs G16c, G16e, G16d). Reserves of 0.45,
-# 0.35 and 0.15 on Metal2 to Metal4, with 0.25 over each bank, gave 7,964 (run G16).
+# Metal5 over the upright banks gets no reserve of its own: the router counts the supply
+# stacks' Metal5 pads there itself, gcell by gcell. On the anchored placement of run P16, a
+# reserve there sent the crossing nets round through the channels, whose upright layers
+# then overflowed: 3,883 overflows with 0.3 over each pair of banks, 2,802 with 0.2, and 479
+# with none (runs G16c, G16e, G16d). Reserves of 0.45, 0.35 and 0.15 on Metal2 to Metal4,
+# with 0.25 over each bank, gave 7,964 (run G16). With half as many stacks over the banks
+# (flow/pdn.tcl) the overflows fell to 128 on the same clock tree (run G18b) and to 8 on a
+# new placement (run G19), all of one track over a bank under a TopMetal1 strap.
+# The congestion passes run up to 50 times (25 in run G19, whose last eight overflows
+# remained after the 25th).
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.05}
 
@@ -34,7 +38,7 @@ set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.05}
 source flow/clock_route.tcl
 pin_access
 global_route_clock_first $build/reports/5_1_congestion $adjustments \
-  -congestion_iterations 25 -allow_congestion -verbose
+  -congestion_iterations 50 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_slack "before repair"
 
