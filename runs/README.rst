@@ -358,3 +358,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - 0.696 placed, 0.804 after the tree, 0.820 routed globally
      - `closure <closure.rst>`_
+   * - G20
+     - 09c5a64
+     - global route with up to 50 congestion passes, repair and diodes on C19
+     - -0.363 (estimated, recovery)
+     - -2.129 (estimated)
+     - +0.060 ns (estimated, fast)
+     - 0
+     - not run
+     - not read
+     - `closure <closure.rst>`_

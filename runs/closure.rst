@@ -285,3 +285,38 @@ diodes (44 s) left -0.165 ns (TNS -0.867 ns). Its eight overflows are single
 tracks on Metal5 over the half banks and F2, each in a gcell under a
 TopMetal1 strap that holds a pad (capacity 3), and all 25 congestion passes
 ran.
+
+No overflow (G20)
+-----------------
+
+G20 is the global-route stage at commit 09c5a64 on G19's clock tree (8
+threads, 20 minutes): the same settings with up to 50 congestion passes in
+place of 25. The last overflows went in the 27th pass, and the route ends
+with none (Metal5 is the most used layer over the banks, 30.7% of its
+capacity over the die):
+
+.. code-block:: text
+
+   layer       resource   demand    usage    overflow
+   Metal2      244,294    126,270   51.69%   0
+   Metal3      435,560    201,467   46.25%   0
+   Metal4      352,241    135,993   38.61%   0
+   Metal5      755,657    231,803   30.68%   0
+   TopMetal1    75,756     10,923   14.42%   0
+   total     1,863,508    706,456   37.91%   0
+
+.. code-block:: text
+
+   step                          setup slow (ns)       hold slow / fast (ns)
+   after global route            -1.034 (TNS -40.68)   +0.062 / -0.076
+   repair_design                 -0.630 (TNS -35.32)   +0.058 / -0.076
+   repair_timing -setup          +0.042                +0.058 / -0.076
+   repair_timing -hold           +0.035                +0.130 / +0.061
+   incremental route, diodes     -0.363 (TNS -2.129)   +0.139 / +0.060
+
+The antenna repair put in 95, 14 and 5 diodes in three rounds (69 s). The
+setup left after the incremental route is all recovery from the core reset
+synchronizer to the fill buffers' registers, through a chain of eight
+``buf_1`` fan-out buffers that detailed placement's repair built. The
+flow's view still has 26 pins over the 1 ns slew limit, the worst (2.01 ns)
+on gates that SRAM read-data pins drive.
