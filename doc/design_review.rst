@@ -223,9 +223,12 @@ check needs the routed design.
      - Every second stripe of each net keeps its stacks (over 30 a net and
        bank), and the horizontal tracks move to the 0.42 um cell grid, so a
        256x64 column has about 1,290 Metal5 tracks. The pairing of V2 keeps
-       the crossbars in the north band.
+       the crossbars in the north band. Since run G19 only every fourth
+       stripe keeps its stacks, each with a Metal5 pad 1.46 um high in place
+       of 2.6 um, so that 85% of the tracks cross a column clear of them
+       (70% before).
      - flow check of the bank supply vias (with its fault case), global route
-       of the new floorplan
+       of the new floorplan, runs G18 to G20 (``runs/closure.rst``)
    * - **V2** The north band cannot carry the full-resolution crossbars across
        its middle.
      - With the even-row banks in the west pairs and the odd-row banks in the

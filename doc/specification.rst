@@ -582,9 +582,10 @@ each net. The TopMetal1 straps cross them and reach them through stacked vias.
 a whole VDD strap lies over both of its macros' ``VDD!`` strips. The array
 strip always holds a VDD strap at this pitch, and every macro at least one VSS
 strap. Each via stack leaves a Metal5 pad, and Metal5 is the only layer that
-crosses the upright banks, so only every second stripe of each net keeps its
-stacks. A 256x64 bank keeps 68 stacks on VDD and as many on VSS, and the
-stripes of one supply pin are joined inside the SRAM. The quarter banks keep
+crosses the upright banks, so only every fourth stripe of each net keeps its
+stacks, each with three rows of Via4 cuts under a Metal5 pad 1.46 um high. A
+256x64 bank keeps 34 stacks on VDD and as many on VSS, a 256x32 bank 16 on VDD
+and 20 on VSS, and the stripes of one supply pin are joined inside the SRAM. The quarter banks keep
 their upright Metal4 pins, and Metal5 straps over them cross those pins and
 carry the supply up to TopMetal1.
 
