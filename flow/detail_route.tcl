@@ -9,8 +9,11 @@ file mkdir $build/reports
 
 # Routing
 # The stage starts only from a global route without overflow. Twenty passes bound a run
-# that does not converge, well inside the router's default of 64.
-set route_args [list -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1]
+# that does not converge, well inside the router's default of 64. FLOW_ROUTE_PASSES sets a
+# lower bound for a run that must end within a set time: on the route of run G20 each of
+# the first two passes took 25 to 30 minutes on 8 threads.
+set passes [expr {[info exists ::env(FLOW_ROUTE_PASSES)] ? $::env(FLOW_ROUTE_PASSES) : 20}]
+set route_args [list -droute_end_iter $passes -drc_report_iter_step 5 -verbose 1]
 set start [clock seconds]
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt {*}$route_args
 puts "Detailed route: [expr {[clock seconds] - $start}] s"
