@@ -366,5 +366,5 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - +0.060 ns (estimated, fast)
      - 0
      - not run
-     - not read
+     - 0.820
      - `closure <closure.rst>`_
