@@ -20,7 +20,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(abspath $(FLOW_BUILD))/results \
 	NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route eco final handoff flow-shift-ir flow-clocks flow-final-checks flow-ci flow-check flow-faults flow-timing flow-timing-final flow-early flow-image FORCE
+.PHONY: synth floorplan place cts route eco final handoff flow-shift-ir flow-clocks flow-recon-hop flow-final-checks flow-ci flow-check flow-faults flow-timing flow-timing-final flow-early flow-image FORCE
 
 synth: $(FLOW_BUILD)/results/1_synth.v
 floorplan: $(FLOW_BUILD)/2_4_pdn.odb
@@ -138,6 +138,10 @@ flow-shift-ir: $(FLOW_BUILD)/final.odb
 	  -log $(FLOW_BUILD)/logs/shift_ir.log flow/check_shift_ir.tcl
 	python3 flow/ir_map.py $(FLOW_BUILD)/reports/ir_VDD.csv $(FLOW_BUILD)/reports/ir_VDD.png 1.2
 	python3 flow/ir_map.py $(FLOW_BUILD)/reports/ir_VSS.csv $(FLOW_BUILD)/reports/ir_VSS.png 0.0
+
+# Slack of the reconstruction bus's full-period hop on a built stage (STAGE=5_1_grt or final)
+flow-recon-hop: $(FLOW_BUILD)/$(STAGE).odb
+	STAGE=$(STAGE) $(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/recon_hop_$(STAGE).log flow/report_recon_hop.tcl
 
 # Clock report on a built stage (STAGE=4_1_cts, 5_1_grt, 5_2_route or final)
 STAGE ?= 4_1_cts
