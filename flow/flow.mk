@@ -139,14 +139,14 @@ flow-shift-ir: $(FLOW_BUILD)/final.odb
 	python3 flow/ir_map.py $(FLOW_BUILD)/reports/ir_VDD.csv $(FLOW_BUILD)/reports/ir_VDD.png 1.2
 	python3 flow/ir_map.py $(FLOW_BUILD)/reports/ir_VSS.csv $(FLOW_BUILD)/reports/ir_VSS.png 0.0
 
-# Slack of the reconstruction bus's full-period hop on a built stage (STAGE=5_1_grt or final)
-flow-recon-hop: $(FLOW_BUILD)/$(STAGE).odb
-	STAGE=$(STAGE) $(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/recon_hop_$(STAGE).log flow/report_recon_hop.tcl
-
 # Clock report on a built stage (STAGE=4_1_cts, 5_1_grt, 5_2_route or final)
 STAGE ?= 4_1_cts
 flow-clocks: $(FLOW_BUILD)/$(STAGE).odb
 	STAGE=$(STAGE) $(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/clocks_$(STAGE).log flow/report_clocks.tcl
+
+# Slack of the reconstruction bus's full-period hop on a built stage (STAGE=5_1_grt or final)
+flow-recon-hop: $(FLOW_BUILD)/$(STAGE).odb
+	STAGE=$(STAGE) $(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/recon_hop_$(STAGE).log flow/report_recon_hop.tcl
 
 # Targets that sign-off does not measure, on the final database
 flow-final-checks: $(FLOW_BUILD)/final.odb
