@@ -368,3 +368,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - 0.820
      - `closure <closure.rst>`_
+   * - G21
+     - experiment on C19 (3 threads)
+     - global route with reserves of 0.65, 0.5 and 0.15 on Metal2 to Metal4, repair left out
+     - -2.379 (estimated)
+     - -162.750 (estimated)
+     - -0.089 ns (estimated, fast)
+     - 734
+     - not run
+     - 0.804
+     - `closure <closure.rst>`_

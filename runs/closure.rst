@@ -320,3 +320,16 @@ synchronizer to the fill buffers' registers, through a chain of eight
 ``buf_1`` fan-out buffers that detailed placement's repair built. The
 flow's view still has 26 pins over the 1 ns slew limit, the worst (2.01 ns)
 on gates that SRAM read-data pins drive.
+
+Metal2 and Metal3 reserves (G21)
+--------------------------------
+
+The first passes of R20's detailed route (below) left most of their
+violations on Metal2, and on other blocks of this kit larger reserves on
+the lower layers (0.65 on Metal2, 0.5 on Metal3, 0.15 above) halved the
+detailed router's time. G21 tried them on G20's input (experiment, 3
+threads, Metal5 kept at 0.1, no repair): 734 overflows (Metal2 57, Metal3 2,
+Metal4 320, Metal5 318, TopMetal1 37) after all 50 congestion passes, and
+setup -2.379 ns before repair. The nets that the lower layers no longer take
+crowd the channels' Metal4 and the banks' Metal5, so the flow keeps G20's
+reserves.
