@@ -320,7 +320,8 @@ check needs the routed design.
        clock arrival, and hold repair puts any delay cells in the west
        channel.
      - run G17 (flow's view, estimated: hold +0.013 ns at the fast corner
-       over every path); sign-off's hold not yet run on the new flow
+       over every path); sign-off on run R20: hold met in every mode at every
+       corner
    * - **W5** The east edge channel is tight.
      - It is 70.8 um wide against 85.6 um in the west, and after detailed
        placement it is 57% full, 60 to 80% between y 320 and 680 um, against
@@ -332,7 +333,10 @@ check needs the routed design.
        channels stay a congestion risk and the reconstruction stages need
        more room, for example two rows of anchors per bit pair spread over
        the whole zone height.
-     - run G17 (cell area in the channels); open
+     - run G17 (cell area in the channels); open. On run R20 the router
+       took reconstruction outputs over F7 on TopMetal1 and Metal5 from the
+       full east channel, about 1,000 of its markers over F3/F7 at y 300 to
+       600 um
    * - **W6** Bank read-clock branches follow the misplaced read registers.
      - With F5's read registers spread from x 887 to 1333 um, its gated read
        clock crossed the half-bank pair.
@@ -345,5 +349,6 @@ check needs the routed design.
        pin, and about 20 flops a 40 um band switch with the bus.
      - low
      - None yet.
-     - static IR of the workload on the final database (not yet run on it)
+     - static IR of the workload on run R20: 0.378% on VDD and 0.404% on
+       VSS, the worst nodes in channel 1 and channel 3, not at the edges
 

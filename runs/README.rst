@@ -378,3 +378,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - 0.804
      - `closure <closure.rst>`_
+   * - R20
+     - 58974c2 (14 threads, 7 passes), final built without the ECO stage
+     - detailed route, antenna diodes and their second route, final database, GDS; sign-off without the kit's decks
+     - -1.911 (flow view, func, slow)
+     - -107.5 (flow view)
+     - +0.004 ns (flow view, func, fast)
+     - 0
+     - 9,565 router markers (5,251 before the diodes' second route); decks not run
+     - 0.821
+     - `closure <closure.rst>`_

@@ -333,3 +333,125 @@ Metal4 320, Metal5 318, TopMetal1 37) after all 50 congestion passes, and
 setup -2.379 ns before repair. The nets that the lower layers no longer take
 crowd the channels' Metal4 and the banks' Metal5, so the flow keeps G20's
 reserves.
+
+First detailed route of the new flow (R20)
+------------------------------------------
+
+R20 is the detailed-route stage at commit 58974c2 on G20 (14 threads,
+``FLOW_ROUTE_PASSES=6``, 144 minutes). A first attempt with the default of
+20 passes on 8 threads, alongside a CI run, took 30 minutes for its first
+pass and was stopped in its second. The router's passes:
+
+.. code-block:: text
+
+   pass   markers   minutes      pass   markers   minutes
+   0      70,170    19.8         4       8,347     9.3
+   1      45,373    13.7         5       6,283     8.7
+   2      42,938    13.6         6       5,251     9.4
+   3      13,313    15.1
+
+``check_antennas`` then found 125 nets over the ratio, and the diodes'
+second detailed route, which starts the router's pass schedule again, took
+50 minutes and ended with 9,565 markers and 11 antenna nets. The second
+route undid the convergence of the first: its own first pass rose to
+19,980. The flow should repair antennas after detailed routing only when
+the route is clean, or route the diodes' nets alone.
+
+.. code-block:: text
+
+   layer       short   spacing   where
+   Metal5      7,044       169   over the banks: half pair 2,094, F3/F7 1,968, F2/F6 1,852, F1/F5 1,107, F0/F4 21
+   Metal2      1,156       636   1,627 in the channels, at the anchored strips beside the pin edges of F1, the half banks and F6
+   Metal3        293        41   channels
+   Metal4        142        59   channels
+   TopMetal1      10        15   over F3/F7
+
+Drawn over the layout (``doc/layout_routed.png``), the Metal5 markers lie
+in rows at the height of the supply stacks that the grid keeps, across all
+the upright banks. Global routing counts a pad's tracks only in the gcells
+under the TopMetal1 strap that holds it, and lets a net use the same track
+in the gcells beside it. Over a bank no layer lets a wire change tracks
+(Metal4 is inside the SRAM and TopMetal1 is wide and sparse), so a track
+that meets a pad anywhere across the bank is lost for the whole crossing. The
+global route's zero overflows therefore still promised more Metal5 over the
+banks than exists, as R12's did. The cluster over F3/F7 at y 300 to 600 um
+adds nets of the reconstruction bus's output side (``recon_out_data``),
+which the router took over F7 on TopMetal1 and Metal5 because the east edge
+channel, which holds the second stage and its output buffers, is full
+(design review W5).
+
+The final database of R20 was built from the routed one without the ECO
+stage (``make -o build/flow/5_3_eco.odb final``), since each of the ECO's
+detailed routes would again run its whole pass schedule over the
+remaining markers. ``flow/final.tcl`` reads setup -1.911 ns (TNS -107.5 ns)
+at the slow corner and hold +0.054 ns slow and +0.004 ns fast in
+functional mode; cell area with the macros 1,863,829 um² (63% of the core).
+
+A global route that counts each pad row across the whole bank is the next
+step: G22 (below) puts a Metal5 obstruction across each upright bank at
+every row of supply pads, so that global routing sees what the detailed
+router can use.
+
+Sign-off of R20 without the kit's decks
+---------------------------------------
+
+``signoff run signoff/sws.toml -j 8 --only lock,size,structure,crossings,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,equiv,rtl,gatesim``
+on R20's final database and GDS (in a checkout of commit 58974c2 with
+``flow/flow.mk`` and ``flow/report_recon_hop.tcl`` of 3f26cc0; the lock
+check had no shared lock to compare there and reads N/A). The function
+checks (design, bench, coverage, mutants) are CI's and did not change;
+drc and lvs were left out, since the route has open markers.
+
+.. code-block:: text
+
+   PASS  size, structure, crossings, placement, grid, macros, parasitics,
+         corners, equiv, power, gatesim, rtl, ir
+   OPEN  antenna      0 of 1    11 nets over the ratio (worst 326 on Metal5, at most 200)
+   OPEN  electrical   5 of 37   slow corner: 101 pins over the slew limit (worst 3.407 ns
+                                on a gate driven by SRAM read data), 205 over the load limit
+                                (worst 187.1 fF on F7's A_DOUT[37], at most 64), two clock
+                                buffers of the reconstruction stages' gated clocks with a
+                                fanout of 32 (at most 8)
+   OPEN  slack       74 of 78   setup -2.376 ns (func and bist, slow; F7's A_DOUT[34] to its
+                                read register, 703 of 13,115 endpoints), output setup
+                                -0.194 ns (recon_out_data[111]); hold met in every mode at
+                                every corner, shift included
+   OPEN  routing      4 of 15   4,279 rule violations (3,331 Metal5 shorts), 2,401 shorts
+   FAIL  clocks      41 of 42   every clock item passes (port registers near their mean,
+                                edges, tree); the one fail is the stale pending row sws:clocks
+
+Against R12: hold is met in every mode (R12: -0.463 ns in shift, -0.134 ns
+in func), recovery no longer fails, setup misses by -2.376 ns in place of
+-4.148 ns, and antenna nets fell from 621 to 11. The electrical misses
+are now on the SRAMs' read-data nets, whose routed load is up to three
+times the SRAM pin's limit: the anchored read registers sit beside the
+pins, so the load comes from detours of the router around its open
+markers. The ECO stage, which did not run, repairs slew, load, setup and
+hold on these parasitics.
+
+The workload's static drop (sign-off ``ir``): 4.54 mV on VDD (0.378%,
+worst node at 548.6, 596.8 um) and 4.84 mV on VSS (0.404%, at 1325.0,
+646.8 um), so 0.47% and 0.50% at 1.25 times the workload's power, against
+2%. Full-toggle shift (``make flow-shift-ir``): 18.40 mV on VDD (1.533%,
+worst node at 1446.7, 711.1 um in channel 3) and 13.00 mV on VSS (1.083%),
+so 1.92% and 1.35% at 1.25 times, against 2%. The VDD figure is about
+twice that of R12's placement on the same grid (0.802%): the IR map
+(``runs/ir_shift_vdd_r20.png``, ``runs/ir_shift_vss_r20.png``) shows one
+local spot in channel 3, beside F2's anchored strip, and a uniform drop
+elsewhere; the spot was not traced.
+
+The project's own checks on R20's final database (``make -o
+build/flow/5_3_eco.odb flow-final-checks flow-shift-ir flow-recon-hop
+STAGE=final`` and the three simulations):
+
+.. code-block:: text
+
+   PASS hold_area: 1620 hold buffers, 24719 um2, 3.01% of 821453 um2 of cells (limit 10%)
+   PASS shift_edges: slow corner, closest groups 8.795 ns apart (limit 8.0 ns)
+   PASS shift_edges: fast corner, closest groups 9.297 ns apart (limit 8.0 ns)
+   PASS utilization: 52.0% at the floorplan, 63.5% routed (821453 um2 of cells, 1042375 um2 of macros, core 2936937 um2)
+   Shift IR: PASS, worst 1.533% against 1.60%
+   Reconstruction hop (final, func, slow): 258 endpoints, worst setup slack 4.044 ns, mean 5.345 ns
+   scan shift, capture and shift, final netlist: 70 passed, 0 failed
+   four-state simulation, final netlist: 38 passed, 0 failed
+   bist ring, final netlist: 96 passed, 0 failed

@@ -201,3 +201,27 @@ TopMetal1 in place of two 22 um gaps, and take the same tracks. The whole-die
 DRC covered the top metals only, and the pin windows every layer. Density,
 LVS and sign-off's own IR check were not run. The workload figures for the new
 grid rest on R12's instance powers, applied by name.
+
+On a routed block (R20)
+-----------------------
+
+Since run G19 the grid keeps the supply stacks over the upright banks on
+every fourth stripe of each net, each with three rows of Via4 cuts (34
+stacks a net on a 256x64 bank, 16 on VDD and 20 on VSS on a 256x32 one),
+to free Metal5 over the banks (``runs/closure.rst``). Run R20 is the first
+routed block with the reworked grid:
+
+.. code-block:: text
+
+   case                   power      VDD                     VSS                     at 1.25 times
+   workload (sign-off)    192.2 mW   4.54 mV, 0.378%         4.84 mV, 0.404%         0.47%, 0.50%
+   full-toggle shift      own check  18.40 mV, 1.533%        13.00 mV, 1.083%        1.92%, 1.35%
+
+The workload's worst nodes are in channel 1 (VDD, 548.6, 596.8 um) and
+channel 3 (VSS, 1325.0, 646.8 um). The shift figure of VSS fell from R12's
+3.583% to 1.083%; that of VDD rose from 0.858% to 1.533%, with its worst
+node at (1446.7, 711.1) um in channel 3 beside F2's anchored strip, a
+single spot on the map (``ir_shift_vdd_r20.png``; VSS in
+``ir_shift_vss_r20.png``) that was not traced. Both rails are under 2% at
+1.25 times either power. The kit's decks have not run on the new grid in a
+routed block.
