@@ -3,6 +3,14 @@ source flow/load.tcl
 read_db $build/5_3_eco.odb
 source $platform_dir/setRC.tcl
 
+# The Metal5 obstructions of flow/global_route.tcl steer only the routers.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $metal5} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # Hand-off views
 # The DEF is streamed to GDS from this folder, where the KLayout technology finds its LEFs.
 write_db $build/final.odb

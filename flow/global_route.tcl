@@ -31,6 +31,67 @@ proc report_slack {label} {
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.05}
 
+# Pad rows over the upright banks
+# Over a turned bank no layer lets a wire change tracks (Metal4 is the SRAM's own, TopMetal1
+# is wide and sparse), so a Metal5 track that meets a supply stack's pad anywhere across
+# the bank is lost for the whole crossing. The router counts a pad only in the gcells under
+# its strap: run R20 ended with 7,213 Metal5 markers in rows at the pads after a global route
+# without overflow (G20). Each pad row is therefore closed across its whole bank by a Metal5
+# obstruction, with the layer's spacing on either side, which the detailed router obeys
+# too; on G20's input the global route then ends with 80 overflows (run G22).
+# flow/final.tcl removes the obstructions again.
+proc close_pad_rows {} {
+  set block [ord::get_db_block]
+  set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+  set space [$metal5 getSpacing]
+  set made 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270}} continue
+    set bank [$inst getBBox]
+    set rows {}
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$x <= [$bank xMin] || $x >= [$bank xMax] || $y <= [$bank yMin] || $y >= [$bank yMax]} continue
+          if {[$box isVia]} {
+            set via [$box getBlockVia]
+            set shapes [expr {$via eq "NULL" ? [[$box getTechVia] getBoxes] : [$via getBoxes]}]
+            lassign [$box getViaXY] via_x via_y
+            foreach shape $shapes {
+              if {[$shape getTechLayer] eq $metal5} {
+                lappend rows [list [expr {$via_y + [$shape yMin]}] [expr {$via_y + [$shape yMax]}]]
+              }
+            }
+          } elseif {[$box getTechLayer] eq $metal5} {
+            lappend rows [list [$box yMin] [$box yMax]]
+          }
+        }
+      }
+    }
+    set merged {}
+    foreach row [lsort -integer -index 0 $rows] {
+      lassign $row low high
+      if {[llength $merged] && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+      } else {
+        lappend merged [list $low $high]
+      }
+    }
+    foreach row $merged {
+      lassign $row low high
+      odb::dbObstruction_create $block $metal5 [$bank xMin] [expr {$low - $space}] [$bank xMax] [expr {$high + $space}]
+      incr made
+    }
+  }
+  if {$made == 0} {
+    error "no supply pad row found over the upright banks"
+  }
+  return $made
+}
+puts "Metal5 pad rows closed across the banks: [close_pad_rows]"
+
 # Routing
 # The clock network is routed first and kept (flow/clock_route.tcl). Overflow is reported
 # and judged after the stage rather than stopping it, so that the congestion map and the

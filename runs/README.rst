@@ -388,3 +388,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 9,565 router markers (5,251 before the diodes' second route); decks not run
      - 0.821
      - `closure <closure.rst>`_
+   * - G22
+     - experiment on C19 (3 threads)
+     - global route with each supply pad row closed across its bank on Metal5, repair left out
+     - not read
+     - not read
+     - not read
+     - 80
+     - not run
+     - 0.804
+     - `closure <closure.rst>`_

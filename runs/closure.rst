@@ -455,3 +455,27 @@ STAGE=final`` and the three simulations):
    scan shift, capture and shift, final netlist: 70 passed, 0 failed
    four-state simulation, final netlist: 38 passed, 0 failed
    bist ring, final netlist: 96 passed, 0 failed
+
+Pad rows closed across the banks (G22)
+--------------------------------------
+
+G22 is an experiment on G20's input (C19, 3 threads, repair left out): a
+Metal5 obstruction across each upright bank at every row of supply pads
+(344 rows, each with the layer's spacing on either side), then the flow's
+global route. The router then sees the Metal5 that a crossing can use, 3.3%
+less over the die than in G20 (resource 730,491 against 755,657):
+
+.. code-block:: text
+
+   run   Metal5 pad rows       overflow (M4 / M5)   demand    setup before repair, estimated
+   G20   counted per gcell     0                    706,456   -1.034
+   G22   closed across bank    80 (11 / 69)         727,280   not read
+
+Its 80 overflows, after all 50 congestion passes, lie in the same places as
+G19's eight: over F1/F5, the half pair and F2/F6 near their pin edges, on
+the crossbars' bank data and the banks' read data. ``flow/global_route.tcl``
+now closes the pad rows (``close_pad_rows``), so the flow's global route no
+longer promises what R20 could not use; ``flow/final.tcl`` removes the
+obstructions. No detailed route has run with them. The next placement change
+has to take about 80 crossings off the middle pairs, and give the east edge
+channel room (W5).

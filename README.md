@@ -152,15 +152,17 @@ classes of the closure work:
    banks in rows at the supply pads. Global routing lets a net keep a track
    past a pad in the gcells beside the strap, which the detailed router
    cannot do over a bank: the route with no overflow still promises too
-   much there, as R12's did. Experiment G22 puts a Metal5 obstruction across
-   each bank at every pad row so that global routing counts that; its
-   overflow decides the next placement change (the demand over the middle
-   pairs, the east edge channel of design review W5, which sent
-   reconstruction outputs over F7 on TopMetal1). Larger Metal2 and Metal3
+   much there, as R12's did. The flow's global route now closes each pad
+   row across its bank on Metal5, and on G20's input it then ends with 80
+   overflows (experiment G22), over the middle pairs near their pin edges.
+   The next placement change has to take those crossings off the middle
+   pairs and give the east edge channel room (design review W5: the router
+   took reconstruction outputs over F7 on TopMetal1 and Metal5). No
+   detailed route has run with the closed pad rows. Larger Metal2 and Metal3
    reserves gave 734 overflows (G21). A Metal5 reserve over the banks as a
    whole gave 2,653 to 7,964 with the old stacks (G15a to G16e). The
-   reconstruction hop has +4.317 ns of setup at the slow corner after
-   global routing (G20, estimated). The floorplan change was reviewed
+   reconstruction hop has +4.044 ns of setup at the slow corner on R20's
+   final database (flow's view; +4.317 ns estimated at global routing). The floorplan change was reviewed
    against the specification (design review W1 to W7).
 2. Timing repair. Repair of slew, setup and hold on global-route parasitics
    is in the flow (G20: setup -1.034 to +0.035 ns, hold to +0.061 ns fast,
@@ -209,8 +211,9 @@ classes of the closure work:
    not checked: sign-off's decks leave it out by default.
 8. `make signoff` runs the flow, the own checks, the hand-off views and the
    whole sign-off, and exits non-zero on any miss. It has not been run from
-   a clean checkout: the flow alone takes about five hours to the final
-   database (detailed routing 144 minutes on 14 threads in R20).
+   a clean checkout: the flow alone takes about three and a half hours to
+   the final database (detailed routing 144 minutes on 14 threads in R20),
+   and the decks about two more.
 9. CI takes about 23 minutes in a clean clone (it took 60 to 75): global
    placement's timing-driven passes took 36 of its 37 minutes, and with the
    anchors they are no longer needed. Every check that CI made stays in it.
