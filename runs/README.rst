@@ -398,3 +398,23 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - 0.804
      - `closure <closure.rst>`_
+   * - G23
+     - 6469968
+     - global route of the flow with the pad rows closed, repair and diodes on C19
+     - -0.306 (estimated)
+     - -1.116 (estimated)
+     - +0.053 ns (estimated, fast)
+     - 80
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - G24
+     - experiment on G22 (3 threads)
+     - global route with the pad rows closed and a Metal5 reserve of 0.05, repair left out
+     - -3.519 before repair (estimated)
+     - -63.434 (estimated)
+     - -0.061 ns (estimated, fast)
+     - 0
+     - not run
+     - 0.804
+     - `closure <closure.rst>`_

@@ -479,3 +479,27 @@ longer promises what R20 could not use; ``flow/final.tcl`` removes the
 obstructions. No detailed route has run with them. The next placement change
 has to take about 80 crossings off the middle pairs, and give the east edge
 channel room (W5).
+
+The flow with closed pad rows (G23) and a smaller Metal5 reserve (G24)
+---------------------------------------------------------------------
+
+G23 is the global-route stage of the flow at commit 6469968 on C19 (8
+threads, 25 minutes): 344 pad rows closed, 80 overflows as in G22, repair
+and 129 diodes in three rounds (60 s), then setup -0.306 ns (TNS -1.116 ns)
+and hold +0.122 ns slow and +0.053 ns fast, estimated. The rule of the flow
+keeps it from detailed routing.
+
+G24 is an experiment on G22's database (3 threads, repair left out) with the
+Metal5 reserve at 0.05 in place of 0.1: with the pads counted across the
+banks, the reserve no longer has to stand in for them. It ends with no
+overflow (Metal5 usage 30.4%), setup -3.519 ns before repair. It is the
+candidate for the next detailed route; none has run on it.
+
+The hand-off views of R20 (``make -o build/flow/5_3_eco.odb handoff
+handoff-check``) were built, and the abstract check passed (1,259 pins as in
+the database), but the check failed at the slow corner's SPEF: 13 nets
+without parasitics, all clock nets (for example
+``clkbuf_4_1__f_u_half_decimate.g_entry[0].u_entry_gate.gated_clk/X`` and
+``clkbuf_5_16__f_g_half_bank[0].u_bank.clk_regs/X``), presumably left open
+or merged by the router's markers; not traced. The views of R12 remain the
+last that passed.

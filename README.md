@@ -66,9 +66,9 @@ the kit's decks.
 | scan shift, capture and shift on the final netlist | every chain | 70 of 70 checks pass, all 16 chains | `tests/run_scan_shift.sh` on the final database, run R20 |
 | four-state simulation after reset | no control output unknown | 38 of 38 checks pass | `tests/run_four_state.sh` on the final database, run R20 |
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on R20's final database |
-| hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | 1,259 pins as in the database, 1,824 Liberty values within tolerance, every net annotated (343 unconnected `clkload` outputs) | `make handoff handoff-check` on R12's final database (not rebuilt on R20) |
+| hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | R20: abstract's 1,259 pins as in the database, but 13 clock nets without parasitics in the slow SPEF (miss); R12: all pins, 1,824 Liberty values within tolerance, every net annotated | `make handoff handoff-check` on R20's and R12's final databases |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 22.8 minutes in a clean clone with an empty HOME, 8 steps pass | `.ci/run` at commit 9b73f92 |
+| CI | about 20 minutes | 26.5 minutes in a clean clone with an empty HOME, 8 steps pass (22.8 at 9b73f92) | `.ci/run` at commit 6469968 |
 
 The mutant survivors: 1 and 92 keep a bank's BIST pins selected, which reach
 the same registers as the functional pins, so no port sees them; 7 changes
@@ -157,8 +157,11 @@ classes of the closure work:
    overflows (experiment G22), over the middle pairs near their pin edges.
    The next placement change has to take those crossings off the middle
    pairs and give the east edge channel room (design review W5: the router
-   took reconstruction outputs over F7 on TopMetal1 and Metal5). No
-   detailed route has run with the closed pad rows. Larger Metal2 and Metal3
+   took reconstruction outputs over F7 on TopMetal1 and Metal5). The flow's
+   own stage reads the same 80 (G23, commit 6469968); with the pads counted
+   this way, a Metal5 reserve of 0.05 in place of 0.1 ends with none
+   (experiment G24, repair left out), the candidate for the next detailed
+   route. No detailed route has run with the closed pad rows. Larger Metal2 and Metal3
    reserves gave 734 overflows (G21). A Metal5 reserve over the banks as a
    whole gave 2,653 to 7,964 with the old stacks (G15a to G16e). The
    reconstruction hop has +4.044 ns of setup at the slow corner on R20's
