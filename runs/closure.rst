@@ -503,3 +503,13 @@ without parasitics, all clock nets (for example
 ``clkbuf_5_16__f_g_half_bank[0].u_bank.clk_regs/X``), presumably left open
 or merged by the router's markers; not traced. The views of R12 remain the
 last that passed.
+
+The kit's decks on R20
+----------------------
+
+``signoff run signoff/sws.toml -j 4 --only drc,lvs`` on R20's GDS (same
+checkout as above, 6,564 s): DRC 217 violations, all metal width and
+spacing at the router's open markers (M2.a 1, M2.b 106, M3.b 14, M4.b 9,
+M5.a 4, M5.b 70, M5.e 7, TM1.b 6), and none of the TopVia2 faults that R12
+had at the supply pins; LVS 126 shorts from the same markers, among them
+VDD with VSS through signal nets. The SRAMs are black boxes to both decks.

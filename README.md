@@ -34,8 +34,8 @@ route left 9,565, of which 7,213 are on Metal5 over the banks: global
 routing counts a supply pad only in the gcells under its strap, although a
 wire that meets it anywhere across a bank cannot change tracks there. That
 is the next change (see Open). Sign-off figures of R20 come from a run of
-its non-deck checks (below); R12 (flow commit ef6ed99) is the last run of
-the kit's decks.
+its non-deck checks and one of the kit's decks (217 DRC violations, 126 LVS
+shorts, all at the router's markers).
 
 ## Targets and results
 
@@ -134,9 +134,8 @@ Metal5 in a global route, by where they come from.
 ## Open
 
 Routed figures are those of run R20 (flow commit 58974c2 with `make -o
-build/flow/5_3_eco.odb final`, RTL d29e439) and its sign-off run without
-the kit's decks; the decks' figures are still those of R12 (flow commit
-ef6ed99, `runs/routing.rst`). Placement, clock-tree and global-route
+build/flow/5_3_eco.odb final`, RTL d29e439) and its sign-off runs, with
+and without the kit's decks. Placement, clock-tree and global-route
 figures are those of runs P19, C19 and G20 (`runs/closure.rst`). By the
 classes of the closure work:
 
@@ -208,10 +207,13 @@ classes of the closure work:
    256x64 bank, 16 and 20 on a 256x32). IR figures of R20 are in the
    targets table. Metal5 straps in the bands were weighed and not added
    (3.5% less resistance, 75 to 105 tracks a band).
-7. DRC and LVS. The kit's decks were not run on R20, whose 9,565 router
-   markers they would find as spacing and shorts; R12's 315 kit-deck
-   violations and 77 LVS shorts are the last figures. Metal density was
-   not checked: sign-off's decks leave it out by default.
+7. DRC and LVS. On R20 the kit's decks (`signoff run --only drc,lvs`, 2
+   hours) find 217 DRC violations, all metal width and spacing at the
+   router's open markers (Metal2 107, Metal5 81), and none of R12's 60
+   TopVia2 faults at the supply pins, so the grid's share is gone; LVS
+   finds 126 shorts from the same markers, VDD with VSS among them through
+   signal nets (R12: 315 and 77). Metal density was not checked: sign-off's
+   decks leave it out by default.
 8. `make signoff` runs the flow, the own checks, the hand-off views and the
    whole sign-off, and exits non-zero on any miss. It has not been run from
    a clean checkout: the flow alone takes about three and a half hours to
