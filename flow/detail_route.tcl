@@ -7,26 +7,36 @@ read_constraints constraints/sws_flow.sdc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 file mkdir $build/reports
 
+# The stage starts only from a global route without overflow.
+source flow/route_markers.tcl
+require_no_overflow $build/reports
+
 # Routing
-# The stage starts only from a global route without overflow. Twenty passes bound a run
-# that does not converge, well inside the router's default of 64. FLOW_ROUTE_PASSES sets a
-# lower bound for a run that must end within a set time: on the route of run G20 each of
-# the first two passes took 25 to 30 minutes on 8 threads.
+# Twenty passes bound a run that does not converge, well inside the router's default of
+# 64. FLOW_ROUTE_PASSES sets a lower bound for a run that must end within a set time: on
+# the route of run G20 each of the first two passes took 25 to 30 minutes on 8 threads.
+# A bound of N runs N + 1 passes.
 set passes [expr {[info exists ::env(FLOW_ROUTE_PASSES)] ? $::env(FLOW_ROUTE_PASSES) : 20}]
 set route_args [list -droute_end_iter $passes -drc_report_iter_step 5 -verbose 1]
 set start [clock seconds]
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt {*}$route_args
-puts "Detailed route: [expr {[clock seconds] - $start}] s"
+set markers [route_counting_markers -output_drc $build/reports/5_2_route_drc.rpt {*}$route_args]
+puts "Detailed route: [expr {[clock seconds] - $start}] s, $markers markers"
 
 # Antennas
 # What the repair after global routing left is repaired with diodes here, and the touched
-# nets are routed again.
+# nets are routed again, but only on a route without markers: a second detailed route starts
+# the router's pass schedule again over every open marker (run R20: 5,251 markers became
+# 9,565 in the antenna round). On a route with markers the antennas are left to be counted.
 check_antennas -report_file $build/reports/5_2_antennas_before.rpt
-set start [clock seconds]
-if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
-  detailed_route -output_drc $build/reports/5_2_route_drc.rpt {*}$route_args
+if {$markers == 0} {
+  set start [clock seconds]
+  if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
+    set markers [route_counting_markers -output_drc $build/reports/5_2_route_drc.rpt {*}$route_args]
+  }
+  puts "Antenna repair after detailed route: [expr {[clock seconds] - $start}] s, $markers markers"
+} else {
+  puts "Antenna repair after detailed route: not run, the route has $markers markers"
 }
-puts "Antenna repair after detailed route: [expr {[clock seconds] - $start}] s"
 check_antennas -report_file $build/reports/5_2_antennas.rpt
 
 # Fill

@@ -6,6 +6,9 @@
 # test-mode ports to their shift and capture minimum delays, so the hold repair covers
 # those modes' port paths as well.
 source flow/load.tcl
+source flow/loadless.tcl
+source flow/clock_taps.tcl
+source flow/clock_fanout.tcl
 read_db $build/5_2_route.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -44,6 +47,17 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_pin_swap
 set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+# Setup repair also removes buffers, which can leave a driver over the fanout limit.
+repair_design
+
+# Clock fanout
+# The tree builder left one buffer driving all 32 registers below each of group 3's two
+# reconstruction stage gates (run R20's sign-off: fanout 32 against the Liberty limit of 8).
+# Each such net gets a buffer for each cluster of up to 8 of its loads. Done in the clock
+# tree stage, the same split moved the global route from no overflow to 74 (run G26), so
+# it is done here, on the routed block, where only the split nets are routed again.
+while {[split_clock_fanout 8 sg13g2_buf_4]} {}
+set fed [remove_loadless_buffers]
 detailed_placement
 check_placement -verbose
 
@@ -60,6 +74,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $fed {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -71,10 +91,19 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] touched nets, $destroyed wires removed"
 global_route -end_incremental -allow_congestion
 
+# Antennas as in flow/detail_route.tcl: repaired only on a route without markers, since
+# each further detailed route starts the router's pass schedule again.
+source flow/route_markers.tcl
 set route_args [list -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1]
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt {*}$route_args
-if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt {*}$route_args
+set markers [route_counting_markers -output_drc $build/reports/5_3_eco_drc.rpt {*}$route_args]
+puts "ECO detailed route: $markers markers"
+if {$markers == 0} {
+  if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
+    set markers [route_counting_markers -output_drc $build/reports/5_3_eco_drc.rpt {*}$route_args]
+    puts "ECO detailed route after antenna repair: $markers markers"
+  }
+} else {
+  puts "ECO antenna repair: not run, the route has $markers markers"
 }
 check_antennas -report_file $build/reports/5_3_antennas.rpt
 

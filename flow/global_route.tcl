@@ -1,5 +1,6 @@
 # Global route, repair on its parasitics, and antenna repair
 source flow/load.tcl
+source flow/loadless.tcl
 read_db $build/4_1_cts.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -29,7 +30,10 @@ proc report_slack {label} {
 # The congestion passes run up to 50 times (25 in run G19, whose last eight overflows
 # remained after the 25th).
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.05}
+# With the pad rows closed (below), the obstructions already take the Metal5 tracks that the
+# stacks block, and a reserve of 0.1 on top of them left 80 overflows (runs G22, G23); 0.05
+# left none (run G24, on the same clock tree).
+set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0.05}
 
 # Pad rows over the upright banks
 # Over a turned bank no layer lets a wire change tracks (Metal4 is the SRAM's own, TopMetal1
@@ -97,6 +101,11 @@ puts "Metal5 pad rows closed across the banks: [close_pad_rows]"
 # and judged after the stage rather than stopping it, so that the congestion map and the
 # database of a run that misses remain for diagnosis.
 source flow/clock_route.tcl
+# The router writes a congestion report only where a route overflows, and flow/detail_route.tcl
+# starts only when none is left, so reports of an earlier run go first.
+foreach report [glob -nocomplain $build/reports/5_1_congestion*.rpt] {
+  file delete $report
+}
 pin_access
 global_route_clock_first $build/reports/5_1_congestion $adjustments \
   -congestion_iterations 50 -allow_congestion -verbose
@@ -115,14 +124,34 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 report_slack "after setup repair"
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 report_slack "after hold repair"
+remove_loadless_buffers
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
 
 # Antennas
+# A margin of 30% on the ratio leaves fewer nets for the repair after detailed routing
+# (run R20: 125 nets after a margin of 10%). Repair with diodes needs a route that the
+# router has loaded itself: right after the clock-first route it stopped the stage
+# (EST-0005, run G26).
 set start [clock seconds]
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 puts "Antenna repair: [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_slack "after antenna repair"
+
+# Repair once more: the diodes left edges of up to 2.0 ns on SRAM read-data gates (run
+# G23) and took setup from +0.016 to -0.711 ns (run G25), and setup repair removes buffers,
+# which left SRAM read-data registers driving up to 13 loads against the limit of 8 (run
+# R20's sign-off).
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+remove_loadless_buffers
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_antennas.rpt
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing
@@ -131,7 +160,7 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
   -fields {fanout cap slew} -digits 3 > $build/reports/5_1_timing.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 3 -format full_clock_expanded > $build/reports/5_1_hold.txt
-report_check_types -max_slew -max_capacitance -violators > $build/reports/5_1_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_1_electrical.txt
 
 global_connect
 check_supplies

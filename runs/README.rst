@@ -418,3 +418,43 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - 0.804
      - `closure <closure.rst>`_
+   * - G25
+     - experiment on C19 (14 threads)
+     - global route with a Metal5 reserve of 0.05, repair, then diodes at a margin of 30%
+     - -0.711 (estimated)
+     - -2.368 (estimated)
+     - +0.043 ns (estimated, fast)
+     - 0
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - C26, G26
+     - experiment (8 threads)
+     - clock tree with the fanout split and without buffers that drive nothing; global route on it, stopped at the diodes (EST-0005)
+     - +0.089 after the tree; -2.107 before repair (estimated)
+     - -199.748 before repair (estimated)
+     - +0.030 ns after the tree
+     - 74
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - G27a, G27b
+     - experiments on C26 (4 threads each)
+     - global route only: no Metal5 reserve (a); pad-row obstructions cut at each pad (b)
+     - -2.936 before repair (b, estimated)
+     - not read
+     - not read
+     - 77 (a), 68 (b)
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - G28
+     - the commit that records it (14 threads)
+     - global route of the flow on C19: repair, diodes, second repair
+     - +0.008 (estimated)
+     - 0.000 (estimated)
+     - +0.080 ns (estimated, fast)
+     - 0
+     - detailed route started
+     - not read
+     - `closure <closure.rst>`_

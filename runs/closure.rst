@@ -500,9 +500,9 @@ handoff-check``) were built, and the abstract check passed (1,259 pins as in
 the database), but the check failed at the slow corner's SPEF: 13 nets
 without parasitics, all clock nets (for example
 ``clkbuf_4_1__f_u_half_decimate.g_entry[0].u_entry_gate.gated_clk/X`` and
-``clkbuf_5_16__f_g_half_bank[0].u_bank.clk_regs/X``), presumably left open
-or merged by the router's markers; not traced. The views of R12 remain the
-last that passed.
+``clkbuf_5_16__f_g_half_bank[0].u_bank.clk_regs/X``), the outputs of buffers
+that drive nothing (traced in C26 below). The views of R12 remain the last
+that passed.
 
 The kit's decks on R20
 ----------------------
@@ -513,3 +513,82 @@ spacing at the router's open markers (M2.a 1, M2.b 106, M3.b 14, M4.b 9,
 M5.a 4, M5.b 70, M5.e 7, TM1.b 6), and none of the TopVia2 faults that R12
 had at the supply pins; LVS 126 shorts from the same markers, among them
 VDD with VSS through signal nets. The SRAMs are black boxes to both decks.
+
+The Metal5 reserve of 0.05 in the flow (G25)
+--------------------------------------------
+
+G25 is the global-route stage on C19 (14 threads, 14 minutes) with G24's
+Metal5 reserve of 0.05 and diodes at a ratio margin of 30% in place of 10%,
+repair and diodes in the order of G23. The route ends without overflow, and
+no incremental route after it reports congestion:
+
+.. code-block:: text
+
+   step                        setup WNS (slow)   hold WNS (fast)
+   before repair               -3.519             -0.061
+   after repair_design         -0.616             -0.061
+   after setup and hold repair +0.016             +0.061
+   after the diodes            -0.711             +0.043
+
+The diodes (146, with 280 jumpers, in 31 s) came after the repair: the worst
+path is then F7's ``A_DOUT[34]`` through a ``nor2_1`` that drives 0.164 pF
+with a 2.1 ns edge, and 56 pins break the slew or load limit. The flow now
+repairs once more after the diodes (design rules, setup, hold).
+
+Clock fanout and buffers without loads (C26, G26, G27)
+-------------------------------------------------------
+
+Run R20's sign-off found two clock buffers with a fanout of 32 (the tree
+below each of group 3's two reconstruction stage gates), and its hand-off
+check 13 nets without parasitics. The 13 nets are the outputs of
+``sg13g2_buf_16`` cells that drive nothing: 12 leaf buffers of the clock tree
+and one repair buffer, all present in the clock tree stage's database already
+(found on C19's ``4_1_cts.odb``).
+
+C26 is the clock tree stage with both fixed in ``flow/cts.tcl``: 8 buffers
+split the two nets into clusters of 8, and 16 buffers without loads went
+(the 13 and three of their drivers). Slack stayed as in C19 (+0.089 ns setup,
++0.030 ns hold). The global route on it (G26) then overflowed 74 times
+(Metal4 4, Metal5 70), where G25 on C19 had none; the overflows lie in single
+gcell columns inside each upright bank, at the supply stacks. Two experiments
+on C26's database, global route only:
+
+.. code-block:: text
+
+   run    change                                      overflow (M3 / M4 / M5)
+   G26    flow as in G25                              74 (0 / 4 / 70)
+   G27a   no Metal5 reserve                           77 (2 / 10 / 65)
+   G27b   pad-row obstructions cut at each pad        68 (0 / 5 / 63)
+
+So the few crossings at the stack columns decide the result, and a small
+change of the placement moves it across the line; neither a smaller reserve
+nor removing the double count of pad and obstruction helps. The flow keeps
+the clock tree of C19, removes buffers without loads after each repair at
+global routing and in the ECO stage (``flow/loadless.tcl``), and splits clock
+nets over the fanout limit in the ECO stage (``flow/clock_fanout.tcl``), on
+the routed block, where only the split nets are routed again. G26 stopped at
+the first antenna repair that followed the clock-first route directly
+(EST-0005): the diodes now go in after the repair's incremental route.
+
+The flow's global route on C19 (G28)
+------------------------------------
+
+G28 is the global-route stage at the commit that records it, on C19 (14
+threads, 21 minutes): no overflow in any of its routes, then
+
+.. code-block:: text
+
+   step                              setup WNS (slow)   hold WNS (slow / fast)
+   before repair                     -3.519             +0.072 / -0.061
+   after repair_design               -0.616             +0.058 / -0.061
+   after setup and hold repair       +0.016             +0.130 / +0.061
+   after the diodes (61 s)           -0.511             +0.128 / +0.051
+   after the second repair (final)   +0.008             +0.148 / +0.080
+
+16 buffers without loads went after the first repair, none after the
+second. The diodes: 138, then 12, then 2, with 15 jumpers, until the router
+found no antenna violation; after the second repair's incremental route
+``check_antennas`` counts 13 nets. Left at the slow corner: the two clock
+nets with a fanout of 32 (for the ECO stage) and one SRAM output,
+``A_DOUT[19]`` of F7, at 0.07 pF against 0.06. The detailed route started on
+it with the default bound of 20 passes.

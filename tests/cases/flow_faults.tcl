@@ -69,6 +69,27 @@ expect_stop "constraint that matches nothing" [list read_constraints $sdc]
 
 file delete $sdc
 
+# Detailed routing after a global route with overflow
+source flow/route_markers.tcl
+set reports [file join $build flow_faults_reports]
+file mkdir $reports
+require_no_overflow $reports
+set out [open [file join $reports 5_1_congestion.rpt] w]
+puts $out "violation type: Horizontal congestion"
+close $out
+expect_stop "global route with overflow" [list require_no_overflow $reports]
+file delete -force $reports
+
+# Detailed route that prints no count of its markers
+rename detailed_route detailed_route_kept
+proc detailed_route {args} {
+  puts "a router that reports nothing"
+}
+expect_stop "detailed route without a marker count" \
+  [list route_counting_markers -output_drc [file join $build flow_faults_drc.rpt]]
+rename detailed_route {}
+rename detailed_route_kept detailed_route
+
 puts "$passed passed, $failed failed"
 if {$failed} {
   error "the flow went on past a fault"
