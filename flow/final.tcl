@@ -3,10 +3,10 @@ source flow/load.tcl
 read_db $build/5_3_eco.odb
 source $platform_dir/setRC.tcl
 
-# The Metal5 obstructions of flow/global_route.tcl steer only the routers.
-set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+# The Metal5 and TopMetal1 obstructions of flow/global_route.tcl steer only the routers.
+set steering [lmap name {Metal5 TopMetal1} {[[ord::get_db] getTech] findLayer $name}]
 foreach obstruction [[ord::get_db_block] getObstructions] {
-  if {[[$obstruction getBBox] getTechLayer] eq $metal5} {
+  if {[[$obstruction getBBox] getTechLayer] in $steering} {
     odb::dbObstruction_destroy $obstruction
   }
 }

@@ -96,6 +96,33 @@ proc close_pad_rows {} {
 }
 puts "Metal5 pad rows closed across the banks: [close_pad_rows]"
 
+# TopMetal1 over the upright banks
+# In run G28's global route, 56 nets left Metal5 over a bank for TopMetal1 and came down
+# again inside the same bank, at 40 to 70 um from its edge. A TopVia1 landing there takes
+# several Metal5 tracks, which the crossing nets can only leave by wrong-way jogs on
+# Metal5, and the detailed route of G28 (R28) kept about 5,000 Metal5 shorts over the
+# banks, most of them in those columns and at the banks' edges, while its crossings used
+# only about half of the free Metal5 tracks (tools/route_crossings.py). TopMetal1 is
+# therefore closed to signals over each upright bank; the supply straps stay. On C19 the
+# global route then ends without overflow, with no net turning inside a bank (run G29).
+# flow/final.tcl removes these obstructions too.
+proc close_top_metal_over_banks {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer TopMetal1]
+  set made 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270}} continue
+    set bank [$inst getBBox]
+    odb::dbObstruction_create $block $layer [$bank xMin] [$bank yMin] [$bank xMax] [$bank yMax]
+    incr made
+  }
+  if {$made == 0} {
+    error "no upright bank found for the TopMetal1 obstructions"
+  }
+  return $made
+}
+puts "TopMetal1 closed over the banks: [close_top_metal_over_banks]"
+
 # Routing
 # The clock network is routed first and kept (flow/clock_route.tcl). Overflow is reported
 # and judged after the stage rather than stopping it, so that the congestion map and the

@@ -455,6 +455,26 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 0.000 (estimated)
      - +0.080 ns (estimated, fast)
      - 0
-     - detailed route started
+     - detailed route R28
+     - not read
+     - `closure <closure.rst>`_
+   * - R28
+     - 5f00c33 (14 threads, default bound of 20)
+     - detailed route of G28, running at the time of this record
+     - not read
+     - not read
+     - not read
+     - 0
+     - 5,512 router markers after pass 9 (5,209 Metal5 shorts over the banks after pass 5)
+     - not read
+     - `closure <closure.rst>`_
+   * - G29
+     - experiment on C19 (1 thread)
+     - global route with TopMetal1 also closed over the banks, repair left out
+     - -1.590 before repair (estimated)
+     - -202.422 (estimated)
+     - -0.061 ns (estimated, fast)
+     - 0
+     - not run
      - not read
      - `closure <closure.rst>`_

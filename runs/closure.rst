@@ -592,3 +592,70 @@ found no antenna violation; after the second repair's incremental route
 nets with a fanout of 32 (for the ECO stage) and one SRAM output,
 ``A_DOUT[19]`` of F7, at 0.07 pF against 0.06. The detailed route started on
 it with the default bound of 20 passes.
+
+Detailed route of G28 (R28)
+---------------------------
+
+R28 is the detailed-route stage at commit 5f00c33 on G28 (14 threads, the
+default bound of 20, that is 21 passes; started 17:10). Markers after each
+pass, from the router's DRT-0199 lines:
+
+.. code-block:: text
+
+   pass     0       1       2       3      4      5      6      7      8      9
+   R28  75,458  47,573  44,369  14,576  9,563  7,392  6,812  6,439  6,092  5,512
+   R20  70,170  45,373  42,938  13,313  8,347  6,283  5,251     -      -      -
+
+Passes took 15 to 28 minutes up to the fourth, then 7 to 12. Closing the
+pad rows did not make the route converge. After pass 5
+(``5_2_route_drc.rpt-5.rpt``) 5,209 of its 7,392 markers are Metal5 shorts
+and 113 Metal5 spacing faults over the upright banks, and only 232 markers
+involve VDD or VSS: the shorts are now between signal nets, 0.2 by 0.2 um
+where a wrong-way Metal5 jog of one net crosses others (for example
+``net7261``, three tracks down at x = 1207.5 um over H1). Over the half
+banks H0 and H2 their x positions cluster at the bank's west edge (328
+within 10 um) and 50 to 60 um in (274); over F5 and F6 at the edge, at 50
+and at 100 um.
+
+Capacity does not explain them. ``tools/route_crossings.py`` on G28's
+global route:
+
+.. code-block:: text
+
+   column (um)  recon  crossbars  fill  BIST  clock  other  total  tracks  free of supply
+   116-234        292         74    14   155     13      4    552    1868            1595
+   239-358        292         75    14   156     13      4    554    1868            1595
+   596-714        184        167    56   245     65      3    720    1868            1595
+   719-838        181        169    56   253     65      3    727    1868            1595
+   1020-1139      190        209   121   321     42      3    886    2008            1711
+   1144-1263      189        205   118   319     42      3    876    2008            1711
+   1500-1619      210        202   209   168     21     25    835    1868            1595
+   1624-1743      197        198   203   162     21     21    802    1868            1595
+   1976-2094      223        104    78    82     11      5    503    1868            1595
+   2099-2218      225        103    77    82     11      5    503    1868            1595
+
+(other: scan stitching, reset, tie and unsorted; no bank address or control
+net crosses). The busiest column uses
+52% of the tracks that no supply stack blocks. What the global route does
+put inside the banks are 56 nets that leave Metal5 for TopMetal1 over a
+bank and come down again inside it (F2, F5, F6, H0, H1), all at 40 to 70 um
+from the bank's edge, where the markers cluster. A TopVia1 landing takes
+several Metal5 tracks, which the crossing nets there can leave only by
+wrong-way jogs; global routing counts a via as one unit. This is the cause
+that the record proposes; no detailed route has tested it yet.
+
+G29 is an experiment on C19 (one thread, global route only, repair left
+out): the flow's global route with TopMetal1 also closed to signals over
+each upright bank (an obstruction over each of the 12 banks; the supply
+straps are not affected). It ends without overflow, and no net turns inside
+a bank; setup before repair -1.590 ns (G28: -3.519):
+
+.. code-block:: text
+
+   run   TopMetal1 over the banks   overflow   Metal5 usage   TopMetal1 usage   setup before repair
+   G28   open                       0          30.4%          15.0%             -3.519
+   G29   closed                     0          30.7%          18.8%             -1.590
+
+``flow/global_route.tcl`` now closes TopMetal1 over the banks
+(``close_top_metal_over_banks``), and ``flow/final.tcl`` removes those
+obstructions with the Metal5 ones. R28 ran at commit 5f00c33, without it.

@@ -23,19 +23,19 @@ edges (aquamarine). The markers lie
 over the banks in rows, at the height of the supply stacks that join each
 bank to the grid. `doc/layout_placed.png` is the placed block of run P16.
 
-**Status: not signed off. The latest routed database is run R20's (9,565
-router markers, no ECO); RTL frozen at commit d29e439.** The flow now
-reaches a global route with no overflow (run G20, commit 09c5a64): the grid
-keeps half as many supply stacks over the banks, each with a smaller Metal5
-pad (85% of the Metal5 tracks clear across a bank, 70% before), and the
-router gets 50 congestion passes. Its first detailed route (R20) fell from
-70,170 markers to 5,251 in seven passes, and the antenna diodes' second
-route left 9,565, of which 7,213 are on Metal5 over the banks: global
-routing counts a supply pad only in the gcells under its strap, although a
-wire that meets it anywhere across a bank cannot change tracks there. That
-is the next change (see Open). Sign-off figures of R20 come from a run of
-its non-deck checks and one of the kit's decks (217 DRC violations, 126 LVS
-shorts, all at the router's markers).
+**Status: not signed off. The latest routed database with a sign-off run is
+run R20's (9,565 router markers, no ECO); RTL frozen at commit d29e439.**
+The flow's global route now ends without overflow with each supply pad row
+closed across its bank (run G28, commit 5f00c33), and its repair after the
+antenna diodes leaves setup +0.008 ns and hold +0.080 ns (estimated). Its
+detailed route (R28) fell from 75,458 markers to 5,512 in ten passes, about
+as R20 did: some 5,000 Metal5 shorts between signal nets over the banks
+remain, although the crossings use only half of the free Metal5 tracks
+there. Many cluster where 56 nets come down from TopMetal1 inside a bank,
+so the flow now closes TopMetal1 to signals over the banks too (commit after
+5f00c33; global route without overflow, run G29); no detailed route has run
+with it. R28 was still routing when these figures were written
+(`runs/closure.rst`).
 
 ## Targets and results
 
@@ -55,9 +55,9 @@ shorts, all at the router's markers).
 | macros' clock ahead of bank registers | about 0.8 ns | 0.55 to 1.02 ns (slow), 0.19 to 0.53 ns (fast) | `make flow-clocks`, run C10 rebuilt at commit 1af77af |
 | clock insertion and skew | port registers within 0.5 ns of their clock's mean, edges under 150 ps | every clock item of sign-off passes on the routed block (41 items); after the tree `core_clk` port registers +0.473 ns, `test_clk` -0.158 ns, ring tree within 0.068 ns, slowest edge 0.167 ns at a macro `A_CLK` (slow) | sign-off `clocks`, run R20; `flow/report_clocks.tcl` on C19 |
 | hold buffers | under 10% of cell area | 1,620 buffers, 24,719 um², 3.01% of 821,453 um² | `flow/check_hold_area.tcl`, run R20 |
-| global route | no overflow | 0 overflows (438 with the old supply stacks, G18) | run G20, commit 09c5a64 |
-| timing after global routing and repair | met | setup -0.363 ns (TNS -2.129, recovery through `buf_1` reset buffers), hold +0.139 ns slow and +0.060 ns fast, estimated; 114 antenna diodes, one net left | run G20, commit 09c5a64 |
-| detailed route | no violation | 9,565 router markers (7,213 Metal5 shorts over the banks), 5,251 before the antenna diodes' second route; 11 antenna nets at sign-off (R12: 7,920 markers, 621 antenna nets) | run R20, commit 58974c2 |
+| global route | no overflow | 0 overflows, with the supply pad rows closed across the banks (G20: 0 with them open; G18: 438 with the old supply stacks) | run G28, commit 5f00c33 |
+| timing after global routing and repair | met | setup +0.008 ns, hold +0.148 ns slow and +0.080 ns fast, estimated; 152 antenna diodes and 15 jumpers, then 13 antenna nets after the second repair | run G28, commit 5f00c33 |
+| detailed route | no violation | 5,512 router markers after pass 9 of R28, about 5,000 of them Metal5 shorts between signal nets over the banks (R20: 9,565 after its antenna round, 5,251 before; 11 antenna nets at sign-off) | run R28 at commit 5f00c33 (running); run R20, commit 58974c2 |
 | utilization, routed | reported | 63.5% (821,453 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run R20 |
 | static IR drop, full-toggle shift | under 2% at 1.25 times the power | 1.533% on VDD and 1.083% on VSS at its own power, 1.92% and 1.35% at 1.25 times (worst VDD node in channel 3 at 1446.7, 711.1 um) | `make flow-shift-ir`, run R20 (maps `runs/ir_shift_vdd_r20.png`, `runs/ir_shift_vss_r20.png`) |
 | static IR drop, workload | under 1.6% at workload power | 0.378% on VDD, 0.404% on VSS at 192.2 mW (0.47% and 0.50% at 1.25 times) | sign-off `ir` and `power`, run R20 |
@@ -66,9 +66,9 @@ shorts, all at the router's markers).
 | scan shift, capture and shift on the final netlist | every chain | 70 of 70 checks pass, all 16 chains | `tests/run_scan_shift.sh` on the final database, run R20 |
 | four-state simulation after reset | no control output unknown | 38 of 38 checks pass | `tests/run_four_state.sh` on the final database, run R20 |
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on R20's final database |
-| hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | R20: abstract's 1,259 pins as in the database, but 13 clock nets without parasitics in the slow SPEF (miss); R12: all pins, 1,824 Liberty values within tolerance, every net annotated | `make handoff handoff-check` on R20's and R12's final databases |
+| hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | R20: abstract's 1,259 pins as in the database, but 13 nets without parasitics in the slow SPEF (miss: outputs of buffers that drive nothing, 12 of them left by the clock tree stage; the flow now removes such buffers after repair, not yet on a final database); R12: all pins, 1,824 Liberty values within tolerance, every net annotated | `make handoff handoff-check` on R20's and R12's final databases |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 26.5 minutes in a clean clone with an empty HOME, 8 steps pass (22.8 at 9b73f92) | `.ci/run` at commit 6469968 |
+| CI | about 20 minutes | 26.5 minutes in a clean clone with an empty HOME, 8 steps pass (22.8 at 9b73f92); at 5f00c33 35.8 minutes on 5 cores at low priority beside a detailed route, 8 steps pass | `.ci/run` at commits 6469968 and 5f00c33 |
 
 The mutant survivors: 1 and 92 keep a bank's BIST pins selected, which reach
 the same registers as the functional pins, so no port sees them; 7 changes
@@ -136,7 +136,7 @@ Metal5 in a global route, by where they come from.
 Routed figures are those of run R20 (flow commit 58974c2 with `make -o
 build/flow/5_3_eco.odb final`, RTL d29e439) and its sign-off runs, with
 and without the kit's decks. Placement, clock-tree and global-route
-figures are those of runs P19, C19 and G20 (`runs/closure.rst`). By the
+figures are those of runs P19, C19 and G28 (`runs/closure.rst`). By the
 classes of the closure work:
 
 1. Routability. The Metal5 crossings of R12's global route were tabled by
@@ -165,7 +165,17 @@ classes of the closure work:
    whole gave 2,653 to 7,964 with the old stacks (G15a to G16e). The
    reconstruction hop has +4.044 ns of setup at the slow corner on R20's
    final database (flow's view; +4.317 ns estimated at global routing). The floorplan change was reviewed
-   against the specification (design review W1 to W7).
+   against the specification (design review W1 to W7). With the Metal5
+   reserve at 0.05 the flow's global route has no overflow on C19 (G28,
+   commit 5f00c33); a small change of the clock tree moved it to 74 (G26;
+   neither no reserve, G27a, nor obstructions cut at the pads, G27b, cured
+   that), so the route is near its edge at the supply stack columns. R28,
+   the detailed route of G28, was at 5,512 markers after pass 9, about 5,000
+   of them Metal5 shorts between signal nets over the banks, while the
+   busiest bank column uses 52% of its free Metal5 tracks. The record traces
+   them to nets that turn through TopMetal1 inside a bank and to the banks'
+   edges; TopMetal1 is now closed over the banks (G29: no overflow, no net
+   turning inside a bank), untested by a detailed route.
 2. Timing repair. Repair of slew, setup and hold on global-route parasitics
    is in the flow (G20: setup -1.034 to +0.035 ns, hold to +0.061 ns fast,
    then -0.363 ns after the incremental route and diodes, all of it
@@ -185,13 +195,19 @@ classes of the closure work:
    detour round open markers (187.1 fF worst against 64), and two clock
    buffers of the reconstruction stages' gated clocks with a fanout of 32
    against 8. The ECO stage, which repairs them on extracted parasitics,
-   did not run.
+   did not run. The flow now repairs slew, load and fanout again after the
+   diodes and after setup repair (G28: left at global routing one SRAM
+   output at 0.07 pF against 0.06 and the two clock nets), and the ECO stage
+   splits clock nets over the fanout limit (`flow/clock_fanout.tcl`; in the
+   clock tree stage the split moved the global route to 74 overflows, G26).
+   Neither has reached a sign-off run.
 4. Antennas. Diodes after global routing (G20: 114 in three rounds, 69 s,
    one net left) and after detailed routing (R20: 125 nets, repaired to 11,
    but the second detailed route took 50 minutes and raised the markers
    from 5,251 to 9,565); sign-off finds 11 nets over the ratio (R12: 621).
-   The flow should repair after detailed routing only on a clean route, or
-   route only the diodes' nets.
+   The flow now repairs after detailed routing only on a route without
+   markers, and at global routing with a 30% margin (G28: 152 diodes and 15
+   jumpers, 13 nets left after the second repair).
 5. Clocks. The clock-tree script delays the scan frame sequencer's branch
    and the ring root to the core mean and buffers every clock pin with an
    edge over 120 ps. On C19: `core_clk` port registers +0.473 ns from their
