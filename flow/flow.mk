@@ -90,7 +90,7 @@ $(eval $(call stamp,4_1_cts,$(FLOW_BUILD)/3_5_place_dp.odb flow/load.tcl flow/ct
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/4_1_cts.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/4_1_cts.log flow/cts.tcl
 
-$(eval $(call stamp,5_1_grt,$(FLOW_BUILD)/4_1_cts.odb flow/load.tcl flow/loadless.tcl flow/global_route.tcl flow/clock_route.tcl $(FLOW_SDC)))
+$(eval $(call stamp,5_1_grt,$(FLOW_BUILD)/4_1_cts.odb flow/load.tcl flow/loadless.tcl flow/route_markers.tcl flow/global_route.tcl flow/clock_route.tcl $(FLOW_SDC)))
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_1_grt.log flow/global_route.tcl
 

@@ -1,6 +1,7 @@
 # Global route, repair on its parasitics, and antenna repair
 source flow/load.tcl
 source flow/loadless.tcl
+source flow/route_markers.tcl
 read_db $build/4_1_cts.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -154,7 +155,8 @@ report_slack "after hold repair"
 remove_loadless_buffers
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
+end_incremental_route $build/reports/5_1_congestion_repaired.rpt -allow_congestion \
+  -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
 
 # Antennas
 # A margin of 30% on the ratio leaves fewer nets for the repair after detailed routing
@@ -178,7 +180,8 @@ repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 remove_loadless_buffers
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_antennas.rpt
+end_incremental_route $build/reports/5_1_congestion_antennas.rpt -allow_congestion \
+  -congestion_report_file $build/reports/5_1_congestion_antennas.rpt
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing

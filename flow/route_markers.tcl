@@ -37,3 +37,18 @@ proc require_no_overflow {reports} {
     error "detailed route: the global route overflowed ([join $congested {, }])"
   }
 }
+
+# Ends an incremental global route. Such a route prints no congestion table and writes no
+# congestion report, but warns (GRT-0115) when it ends with overflow, as the last
+# incremental routes of runs G28 and G30 did; the warning is then written to report, which
+# require_no_overflow reads.
+proc end_incremental_route {report args} {
+  utl::teeStringBegin
+  global_route -end_incremental {*}$args
+  set log [utl::teeStringEnd]
+  if {[string match "*GRT-0115*" $log]} {
+    set file [open $report a]
+    puts $file "global_route -end_incremental: GRT-0115, the incremental route ended with overflow"
+    close $file
+  }
+}

@@ -460,12 +460,12 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - `closure <closure.rst>`_
    * - R28
      - 5f00c33 (14 threads, default bound of 20)
-     - detailed route of G28, running at the time of this record
+     - detailed route of G28, stopped in pass 12 without a database
      - not read
      - not read
      - not read
-     - 0
-     - 5,512 router markers after pass 9 (5,209 Metal5 shorts over the banks after pass 5)
+     - 0 (one incremental route warned of congestion)
+     - 1,825 router markers after pass 11 (5,209 Metal5 shorts over the banks after pass 5)
      - not read
      - `closure <closure.rst>`_
    * - G29
@@ -475,6 +475,16 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - -202.422 (estimated)
      - -0.061 ns (estimated, fast)
      - 0
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - G30
+     - 0a30459 (2 threads)
+     - global route of the flow with TopMetal1 closed over the banks on C19: repair, diodes, second repair
+     - +0.019 (estimated)
+     - 0.000 (estimated)
+     - +0.100 ns (estimated, fast)
+     - 0 before repair; the last incremental route warned of congestion
      - not run
      - not read
      - `closure <closure.rst>`_

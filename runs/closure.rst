@@ -586,27 +586,37 @@ threads, 21 minutes): no overflow in any of its routes, then
    after the second repair (final)   +0.008             +0.148 / +0.080
 
 16 buffers without loads went after the first repair, none after the
-second. The diodes: 138, then 12, then 2, with 15 jumpers, until the router
-found no antenna violation; after the second repair's incremental route
+second. The diodes: 138, then 12, then 2, with 266 jumpers (251 in the first
+round), until the router found no antenna violation; after the second repair's incremental route
 ``check_antennas`` counts 13 nets. Left at the slow corner: the two clock
 nets with a fanout of 32 (for the ECO stage) and one SRAM output,
 ``A_DOUT[19]`` of F7, at 0.07 pF against 0.06. The detailed route started on
-it with the default bound of 20 passes.
+it with the default bound of 20 passes. Its last incremental route, after
+the second repair, warned that it ended with congestion (GRT-0115); an
+incremental route prints no congestion table and writes no congestion
+report, so the flow's rule did not see it, and how many overflows it left
+was not read. The flow now turns that warning into a congestion report
+(``end_incremental_route``), which stops the detailed route.
 
 Detailed route of G28 (R28)
 ---------------------------
 
 R28 is the detailed-route stage at commit 5f00c33 on G28 (14 threads, the
-default bound of 20, that is 21 passes; started 17:10). Markers after each
+default bound of 20, that is 21 passes). Markers after each
 pass, from the router's DRT-0199 lines:
 
 .. code-block:: text
 
-   pass     0       1       2       3      4      5      6      7      8      9
-   R28  75,458  47,573  44,369  14,576  9,563  7,392  6,812  6,439  6,092  5,512
-   R20  70,170  45,373  42,938  13,313  8,347  6,283  5,251     -      -      -
+   pass     0       1       2       3      4      5      6      7      8      9     10     11
+   R28  75,458  47,573  44,369  14,576  9,563  7,392  6,812  6,439  6,092  5,512  3,144  1,825
+   R20  70,170  45,373  42,938  13,313  8,347  6,283  5,251     -      -      -      -      -
 
-Passes took 15 to 28 minutes up to the fourth, then 7 to 12. Closing the
+Passes took 15 to 28 minutes up to pass 3, 6 to 14 minutes up to pass 8,
+and about 35 minutes from pass 9 on, when the router's later cost schedule
+cut the markers by 43% a pass. At that pace its last nine passes would have
+taken about five more hours, and R28 was stopped 40% into pass 12 (1,694
+markers there), without a database. Whether the route reaches no marker
+within the bound is not known. Closing the
 pad rows did not make the route converge. After pass 5
 (``5_2_route_drc.rpt-5.rpt``) 5,209 of its 7,392 markers are Metal5 shorts
 and 113 Metal5 spacing faults over the upright banks, and only 232 markers
@@ -659,3 +669,23 @@ a bank; setup before repair -1.590 ns (G28: -3.519):
 ``flow/global_route.tcl`` now closes TopMetal1 over the banks
 (``close_top_metal_over_banks``), and ``flow/final.tcl`` removes those
 obstructions with the Metal5 ones. R28 ran at commit 5f00c33, without it.
+
+The flow's global route with TopMetal1 closed (G30)
+---------------------------------------------------
+
+G30 is the global-route stage at commit 0a30459 on C19 (2 threads at low
+priority beside R28, 53 minutes). Its routes before repair have no
+overflow; then
+
+.. code-block:: text
+
+   step                              setup WNS (slow)   hold WNS (slow / fast)
+   before repair                     -1.590             +0.072 / -0.061
+   after setup and hold repair       +0.010             +0.130 / +0.061
+   after the diodes (141 s)          -1.053             +0.133 / +0.054
+   after the second repair (final)   +0.019             +0.141 / +0.100
+
+16 buffers without loads went; 116 diodes and 273 jumpers; 16 antenna nets
+and 23 slew or load pins are left at the end. Its last incremental route,
+too, warned of congestion (GRT-0115), so under the flow's rule as it now
+stands it does not go to detailed routing. No detailed route ran on it.

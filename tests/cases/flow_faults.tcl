@@ -80,6 +80,18 @@ close $out
 expect_stop "global route with overflow" [list require_no_overflow $reports]
 file delete -force $reports
 
+# Incremental global route that ends with overflow
+file mkdir $reports
+rename global_route global_route_kept
+proc global_route {args} {
+  utl::warn GRT 115 "Global routing finished with congestion."
+}
+end_incremental_route [file join $reports 5_1_congestion_repaired.rpt]
+rename global_route {}
+rename global_route_kept global_route
+expect_stop "incremental global route with overflow" [list require_no_overflow $reports]
+file delete -force $reports
+
 # Detailed route that prints no count of its markers
 rename detailed_route detailed_route_kept
 proc detailed_route {args} {

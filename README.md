@@ -29,13 +29,17 @@ The flow's global route now ends without overflow with each supply pad row
 closed across its bank (run G28, commit 5f00c33), and its repair after the
 antenna diodes leaves setup +0.008 ns and hold +0.080 ns (estimated). Its
 detailed route (R28) fell from 75,458 markers to 5,512 in ten passes, about
-as R20 did: some 5,000 Metal5 shorts between signal nets over the banks
-remain, although the crossings use only half of the free Metal5 tracks
-there. Many cluster where 56 nets come down from TopMetal1 inside a bank,
+as R20 did, and then to 1,825 after pass 11, when the router's later
+passes took about 35 minutes each; it was stopped in pass 12 without a
+database. After pass 5 some 5,000 of its markers were Metal5 shorts between
+signal nets over the banks, although the crossings use only half of the
+free Metal5 tracks there. Many cluster where 56 nets come down from TopMetal1 inside a bank,
 so the flow now closes TopMetal1 to signals over the banks too (commit after
 5f00c33; global route without overflow, run G29); no detailed route has run
-with it. R28 was still routing when these figures were written
-(`runs/closure.rst`).
+with it. The last incremental global route of both G28 and G30 warned of
+congestion (GRT-0115) without writing a congestion report, so the flow's
+no-overflow rule missed it for R28; the flow now turns that warning into a
+report, and the detailed route stops on it (`runs/closure.rst`).
 
 ## Targets and results
 
@@ -56,8 +60,8 @@ with it. R28 was still routing when these figures were written
 | clock insertion and skew | port registers within 0.5 ns of their clock's mean, edges under 150 ps | every clock item of sign-off passes on the routed block (41 items); after the tree `core_clk` port registers +0.473 ns, `test_clk` -0.158 ns, ring tree within 0.068 ns, slowest edge 0.167 ns at a macro `A_CLK` (slow) | sign-off `clocks`, run R20; `flow/report_clocks.tcl` on C19 |
 | hold buffers | under 10% of cell area | 1,620 buffers, 24,719 um², 3.01% of 821,453 um² | `flow/check_hold_area.tcl`, run R20 |
 | global route | no overflow | 0 overflows, with the supply pad rows closed across the banks (G20: 0 with them open; G18: 438 with the old supply stacks) | run G28, commit 5f00c33 |
-| timing after global routing and repair | met | setup +0.008 ns, hold +0.148 ns slow and +0.080 ns fast, estimated; 152 antenna diodes and 15 jumpers, then 13 antenna nets after the second repair | run G28, commit 5f00c33 |
-| detailed route | no violation | 5,512 router markers after pass 9 of R28, about 5,000 of them Metal5 shorts between signal nets over the banks (R20: 9,565 after its antenna round, 5,251 before; 11 antenna nets at sign-off) | run R28 at commit 5f00c33 (running); run R20, commit 58974c2 |
+| timing after global routing and repair | met | setup +0.008 ns, hold +0.148 ns slow and +0.080 ns fast, estimated; 152 antenna diodes and 266 jumpers, then 13 antenna nets after the second repair | run G28, commit 5f00c33 |
+| detailed route | no violation | 1,825 router markers after pass 11 of R28 (stopped in pass 12, no database); after pass 5 about 5,000 of its 7,392 were Metal5 shorts between signal nets over the banks (R20: 9,565 after its antenna round, 5,251 before; 11 antenna nets at sign-off) | run R28 at commit 5f00c33; run R20, commit 58974c2 |
 | utilization, routed | reported | 63.5% (821,453 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run R20 |
 | static IR drop, full-toggle shift | under 2% at 1.25 times the power | 1.533% on VDD and 1.083% on VSS at its own power, 1.92% and 1.35% at 1.25 times (worst VDD node in channel 3 at 1446.7, 711.1 um) | `make flow-shift-ir`, run R20 (maps `runs/ir_shift_vdd_r20.png`, `runs/ir_shift_vss_r20.png`) |
 | static IR drop, workload | under 1.6% at workload power | 0.378% on VDD, 0.404% on VSS at 192.2 mW (0.47% and 0.50% at 1.25 times) | sign-off `ir` and `power`, run R20 |
@@ -170,12 +174,16 @@ classes of the closure work:
    commit 5f00c33); a small change of the clock tree moved it to 74 (G26;
    neither no reserve, G27a, nor obstructions cut at the pads, G27b, cured
    that), so the route is near its edge at the supply stack columns. R28,
-   the detailed route of G28, was at 5,512 markers after pass 9, about 5,000
-   of them Metal5 shorts between signal nets over the banks, while the
+   the detailed route of G28, was at 5,512 markers after pass 9 and 1,825
+   after pass 11 (stopped in pass 12, no database); after pass 5 about 5,000
+   were Metal5 shorts between signal nets over the banks, while the
    busiest bank column uses 52% of its free Metal5 tracks. The record traces
    them to nets that turn through TopMetal1 inside a bank and to the banks'
    edges; TopMetal1 is now closed over the banks (G29: no overflow, no net
-   turning inside a bank), untested by a detailed route.
+   turning inside a bank; G30, the flow's stage with it: setup +0.019 ns,
+   hold +0.100 ns fast, estimated), untested by a detailed route. The last
+   incremental routes of G28 and G30 warned of congestion (GRT-0115), which
+   the flow now reports and stops on before detailed routing.
 2. Timing repair. Repair of slew, setup and hold on global-route parasitics
    is in the flow (G20: setup -1.034 to +0.035 ns, hold to +0.061 ns fast,
    then -0.363 ns after the incremental route and diodes, all of it
@@ -206,7 +214,7 @@ classes of the closure work:
    but the second detailed route took 50 minutes and raised the markers
    from 5,251 to 9,565); sign-off finds 11 nets over the ratio (R12: 621).
    The flow now repairs after detailed routing only on a route without
-   markers, and at global routing with a 30% margin (G28: 152 diodes and 15
+   markers, and at global routing with a 30% margin (G28: 152 diodes and 266
    jumpers, 13 nets left after the second repair).
 5. Clocks. The clock-tree script delays the scan frame sequencer's branch
    and the ring root to the core mean and buffers every clock pin with an
