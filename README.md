@@ -72,7 +72,7 @@ report, and the detailed route stops on it (`runs/closure.rst`).
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on R20's final database |
 | hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | R20: abstract's 1,259 pins as in the database, but 13 nets without parasitics in the slow SPEF (miss: outputs of buffers that drive nothing, 12 of them left by the clock tree stage; the flow now removes such buffers after repair, not yet on a final database); R12: all pins, 1,824 Liberty values within tolerance, every net annotated | `make handoff handoff-check` on R20's and R12's final databases |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 26.5 minutes in a clean clone with an empty HOME, 8 steps pass (22.8 at 9b73f92); at 5f00c33 35.8 minutes on 5 cores at low priority beside a detailed route, 8 steps pass | `.ci/run` at commits 6469968 and 5f00c33 |
+| CI | about 20 minutes | 22.6 minutes in a clean clone with an empty HOME, 8 steps pass (26.5 at 6469968; 35.8 at 5f00c33 on 5 cores at low priority beside a detailed route) | `.ci/run` at commit 8c1f4af |
 
 The mutant survivors: 1 and 92 keep a bank's BIST pins selected, which reach
 the same registers as the functional pins, so no port sees them; 7 changes
