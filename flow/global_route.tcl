@@ -155,8 +155,7 @@ report_slack "after hold repair"
 remove_loadless_buffers
 detailed_placement
 check_placement -verbose
-end_incremental_route $build/reports/5_1_congestion_repaired.rpt -allow_congestion \
-  -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
+end_incremental_route $build/reports/5_1_congestion_repaired.rpt
 
 # Antennas
 # A margin of 30% on the ratio leaves fewer nets for the repair after detailed routing
@@ -180,8 +179,7 @@ repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 remove_loadless_buffers
 detailed_placement
 check_placement -verbose
-end_incremental_route $build/reports/5_1_congestion_antennas.rpt -allow_congestion \
-  -congestion_report_file $build/reports/5_1_congestion_antennas.rpt
+end_incremental_route $build/reports/5_1_congestion_antennas.rpt
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing

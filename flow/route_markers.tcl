@@ -38,17 +38,44 @@ proc require_no_overflow {reports} {
   }
 }
 
-# Ends an incremental global route. Such a route prints no congestion table and writes no
-# congestion report, but warns (GRT-0115) when it ends with overflow, as the last
-# incremental routes of runs G28 and G30 did; the warning is then written to report, which
-# require_no_overflow reads.
+# Ends an incremental global route and records any overflow that it leaves in report,
+# which require_no_overflow reads.
+#
+# With -allow_congestion an incremental route keeps whatever overflow the changed nets
+# make: the last incremental routes of runs G28 and G30 warned of it (GRT-0115) without
+# a count, and wrote no congestion report. Without that flag the router reroutes the
+# nets of the overflowing edges, and stops (an error) only when overflow is left. So
+# the route ends here without -allow_congestion and with -verbose, which prints the
+# congestion table; an error, GRT-0115 or a nonzero total in that table is written to
+# report. The router's congestion setting is left allowing congestion again for
+# repair_antennas, whose own incremental routes would otherwise stop the stage on the
+# first overflow (GRT-0232, run G18); the next end_incremental_route then sees that
+# overflow.
 proc end_incremental_route {report args} {
   utl::teeStringBegin
-  global_route -end_incremental {*}$args
+  set failed [catch {global_route -end_incremental -verbose {*}$args} message]
   set log [utl::teeStringEnd]
+  grt::set_allow_congestion 1
+  set found {}
+  if {$failed} {
+    lappend found "stopped: $message"
+  }
   if {[string match "*GRT-0115*" $log]} {
+    lappend found "GRT-0115, the incremental route ended with overflow"
+  }
+  foreach {line total} [regexp -all -line -inline {^Total\s.*\s(\d+)\s*$} $log] {
+    if {$total > 0} {
+      lappend found "congestion table: total overflow $total"
+    }
+  }
+  if {[llength $found]} {
     set file [open $report a]
-    puts $file "global_route -end_incremental: GRT-0115, the incremental route ended with overflow"
+    foreach item $found {
+      puts $file "global_route -end_incremental: $item"
+    }
     close $file
+    puts "Incremental global route: [join $found {; }]"
+  } else {
+    puts "Incremental global route: no overflow"
   }
 }

@@ -92,6 +92,44 @@ rename global_route_kept global_route
 expect_stop "incremental global route with overflow" [list require_no_overflow $reports]
 file delete -force $reports
 
+# Incremental global route whose congestion table counts overflow, without a warning
+file mkdir $reports
+rename global_route global_route_kept
+proc global_route {args} {
+  puts "Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow"
+  puts "Metal5          100000         30000           30.00%             0 /  3 /  3"
+  puts "Total           500000        150000           30.00%             0 /  3 /  3"
+}
+end_incremental_route [file join $reports 5_1_congestion_repaired.rpt]
+rename global_route {}
+rename global_route_kept global_route
+expect_stop "incremental global route with overflow in its table" [list require_no_overflow $reports]
+file delete -force $reports
+
+# Incremental global route that stops on congestion
+file mkdir $reports
+rename global_route global_route_kept
+proc global_route {args} {
+  utl::error GRT 232 "Routing congestion too high."
+}
+end_incremental_route [file join $reports 5_1_congestion_repaired.rpt]
+rename global_route {}
+rename global_route_kept global_route
+expect_stop "incremental global route stopped by congestion" [list require_no_overflow $reports]
+file delete -force $reports
+
+# Incremental global route without overflow: no report, so the detailed route may start
+file mkdir $reports
+rename global_route global_route_kept
+proc global_route {args} {
+  puts "Total           500000        150000           30.00%             0 /  0 /  0"
+}
+end_incremental_route [file join $reports 5_1_congestion_repaired.rpt]
+rename global_route {}
+rename global_route_kept global_route
+require_no_overflow $reports
+file delete -force $reports
+
 # Detailed route that prints no count of its markers
 rename detailed_route detailed_route_kept
 proc detailed_route {args} {
