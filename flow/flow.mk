@@ -5,7 +5,9 @@
 # unchanged file, or an earlier stage that wrote the same database again, starts nothing.
 
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 8
+# Global placement's result depends on the thread count, so the count is pinned: the
+# placement of run P31, routed in R31, was made at 14.
+FLOW_THREADS ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 
 FLOW_RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -162,8 +162,15 @@ end_incremental_route $build/reports/5_1_congestion_repaired.rpt
 # (run R20: 125 nets after a margin of 10%). Repair with diodes needs a route that the
 # router has loaded itself: right after the clock-first route it stopped the stage
 # (EST-0005, run G26).
+#
+# Diodes only: after the router's jumpers (270 on 229 nets in run G31) the next
+# incremental route read negative usage on Metal2 to Metal4 (689% on Metal4, maximum
+# overflow 65,529 in a gcell) and stopped, so the GRT-0115 warnings of runs G28 and G30
+# may have been the same fault. Congestion is allowed inside the repair, whose own
+# incremental routes otherwise stop the stage on the first overflow (GRT-0232, run G18);
+# the second repair's incremental route below then meets any overflow that it left.
 set start [clock seconds]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
 puts "Antenna repair: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_slack "after antenna repair"

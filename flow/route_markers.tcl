@@ -47,15 +47,11 @@ proc require_no_overflow {reports} {
 # nets of the overflowing edges, and stops (an error) only when overflow is left. So
 # the route ends here without -allow_congestion and with -verbose, which prints the
 # congestion table; an error, GRT-0115 or a nonzero total in that table is written to
-# report. The router's congestion setting is left allowing congestion again for
-# repair_antennas, whose own incremental routes would otherwise stop the stage on the
-# first overflow (GRT-0232, run G18); the next end_incremental_route then sees that
-# overflow.
+# report.
 proc end_incremental_route {report args} {
   utl::teeStringBegin
   set failed [catch {global_route -end_incremental -verbose {*}$args} message]
   set log [utl::teeStringEnd]
-  grt::set_allow_congestion 1
   set found {}
   if {$failed} {
     lappend found "stopped: $message"

@@ -46,7 +46,7 @@ start=$SECONDS
     > build/ci/function.log 2>&1 && check_verdict build/ci/function.log ) &
 function_pid=$!
 
-step flow make --no-print-directory FLOW_THREADS=8 place flow-check flow-timing
+step flow make --no-print-directory FLOW_THREADS=14 place flow-check flow-timing
 
 wait $function_pid
 count function $? $((SECONDS - start))

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 threads=${SIGNOFF_THREADS:-8}
-flow_threads=${FLOW_THREADS:-8}
+flow_threads=${FLOW_THREADS:-14}
 logs=build/signoff/own
 rm -rf "$logs"
 mkdir -p "$logs"

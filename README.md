@@ -262,5 +262,5 @@ Other open points:
   held constant by case analysis in every sign-off mode, so only the flow's
   SDC times it.
 - Global placement's result depends on the thread count (P13 and P14 differ
-  only in 4 against 8 threads); the flow runs at `FLOW_THREADS` (8 by default).
+  only in 4 against 8 threads); the flow runs at `FLOW_THREADS` (14 by default, as in P31).
 - The RTL is frozen at commit d29e439.
