@@ -47,7 +47,8 @@ proc require_no_overflow {reports} {
 # nets of the overflowing edges, and stops (an error) only when overflow is left. So
 # the route ends here without -allow_congestion and with -verbose, which prints the
 # congestion table; an error, GRT-0115 or a nonzero total in that table is written to
-# report.
+# report. An error also stops the stage, since the router then keeps no routes (run
+# G32: check_antennas found none after GRT-0232).
 proc end_incremental_route {report args} {
   utl::teeStringBegin
   set failed [catch {global_route -end_incremental -verbose {*}$args} message]
@@ -59,7 +60,7 @@ proc end_incremental_route {report args} {
   if {[string match "*GRT-0115*" $log]} {
     lappend found "GRT-0115, the incremental route ended with overflow"
   }
-  foreach {line total} [regexp -all -line -inline {^Total\s.*\s(\d+)\s*$} $log] {
+  foreach {line total} [regexp -all -line -inline {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log] {
     if {$total > 0} {
       lappend found "congestion table: total overflow $total"
     }
@@ -71,6 +72,9 @@ proc end_incremental_route {report args} {
     }
     close $file
     puts "Incremental global route: [join $found {; }]"
+    if {$failed} {
+      error "incremental global route stopped ($message); the routes are lost, see $report"
+    }
   } else {
     puts "Incremental global route: no overflow"
   }

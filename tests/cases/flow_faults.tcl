@@ -112,10 +112,11 @@ rename global_route global_route_kept
 proc global_route {args} {
   utl::error GRT 232 "Routing congestion too high."
 }
-end_incremental_route [file join $reports 5_1_congestion_repaired.rpt]
+expect_stop "incremental global route stopped by congestion" \
+  [list end_incremental_route [file join $reports 5_1_congestion_repaired.rpt]]
 rename global_route {}
 rename global_route_kept global_route
-expect_stop "incremental global route stopped by congestion" [list require_no_overflow $reports]
+expect_stop "report of the stopped incremental global route" [list require_no_overflow $reports]
 file delete -force $reports
 
 # Incremental global route without overflow: no report, so the detailed route may start
@@ -123,6 +124,7 @@ file mkdir $reports
 rename global_route global_route_kept
 proc global_route {args} {
   puts "Total           500000        150000           30.00%             0 /  0 /  0"
+  puts "Total cells:                   46353"
 }
 end_incremental_route [file join $reports 5_1_congestion_repaired.rpt]
 rename global_route {}
