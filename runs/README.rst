@@ -488,3 +488,53 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - not read
      - `closure <closure.rst>`_
+   * - P31, C31
+     - 8c1f4af (14 threads), rebuilt on a new machine
+     - synthesis to the clock tree
+     - -0.713 after the tree (one endpoint)
+     - -0.713
+     - +0.039 ns after the tree (900 hold buffers)
+     - not routed
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - P32, C32
+     - 8c1f4af (8 threads)
+     - placement and clock tree again at 8 threads
+     - +0.096 after the tree
+     - 0.000
+     - +0.042 ns after the tree (972 hold buffers)
+     - not routed
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - G31
+     - experiment on C31 (6 threads), incremental routes without -allow_congestion
+     - global route, repair, diodes and jumpers; the second repair's incremental route read negative usage and stopped (GRT-0116)
+     - -0.009 (estimated)
+     - -0.009 (estimated)
+     - +0.051 ns (estimated, fast)
+     - 0 before the jumpers; 2,948,532 after them (bookkeeping fault)
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - G31b
+     - 613f3aa on C31 (6 threads)
+     - global route, repair, diodes only, second repair
+     - +0.003 (estimated)
+     - 0.000 (estimated)
+     - +0.050 ns (estimated, fast)
+     - 0 in every route, the incremental ones included
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - G32
+     - da77c28 with diodes only, on C32 (8 threads)
+     - global route, repair, diodes; the second repair's incremental route stopped after 50 minutes of rerouting (GRT-0232)
+     - -1.871 after the diodes (estimated)
+     - not read
+     - +0.033 ns (estimated, fast)
+     - 0 before repair; overflow left after the diodes
+     - not run
+     - not read
+     - `closure <closure.rst>`_

@@ -689,3 +689,68 @@ overflow; then
 and 23 slew or load pins are left at the end. Its last incremental route,
 too, warned of congestion (GRT-0115), so under the flow's rule as it now
 stands it does not go to detailed routing. No detailed route ran on it.
+
+Rebuild on a new machine (P31, C31, P32, C32)
+---------------------------------------------
+
+The builds of the runs above were lost with the machine, so the flow was
+rebuilt from synthesis (22 s) at commit 8c1f4af. A first rebuild ran the
+whole chain at 14 threads (P31, C31): its global placement differs from
+P19's, which ran at 8 (the placer's result depends on the thread count), and
+after the tree setup is -0.713 ns at one endpoint and hold +0.039 ns, with
+900 hold buffers. A second rebuild at 8 threads (P32, C32) came close to C19
+but not exactly (setup +0.096 ns against +0.089, 972 hold buffers against
+956), so the machine or its build of the tools differs too. The flow now pins
+14 threads (``FLOW_THREADS``), the count of the placement that was routed.
+
+Incremental routes and the router's jumpers (G31, G31b, G32)
+------------------------------------------------------------
+
+``end_incremental_route`` now ends each incremental global route without
+``-allow_congestion``, so that the router reroutes the nets of any edge that
+overflows, and with ``-verbose``, so that it prints its congestion table; an
+error, GRT-0115 or a nonzero total is written as a congestion report, which
+stops the detailed route. G31 is the global-route stage with it on C31
+(6 threads). The first incremental route, after repair, ended without
+overflow. The antenna repair then put in 270 jumpers on 229 nets and 83
+diodes, and the second repair's incremental route read usage that can only
+be negative, stored as unsigned counts:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          248178        358171          144.32%             0 / 65526 / 262104
+   Metal3          435560        460671          105.77%            65524 /  0 / 327616
+   Metal4          352241       2426938          689.00%             0 / 65529 / 2358812
+   Metal5          773185         98680           12.76%             0 /  0 /  0
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+So the route's bookkeeping breaks after jumpers, and the GRT-0115 warnings
+that ended G28 and G30 (both with jumpers, 266 and 273) may have been the
+same fault rather than real overflow. The flow now repairs antennas at
+global routing with diodes only (``-diode_only``), allowing congestion inside
+the repair, whose own incremental routes would otherwise stop the stage
+(GRT-0232, G18); the second repair's incremental route then meets any
+overflow that the diodes left. G31b is that stage on C31 (6 threads, 24
+minutes):
+
+.. code-block:: text
+
+   step                              setup WNS (slow)   hold WNS (slow / fast)
+   before repair                     -4.017             -0.046 / -0.048
+   after setup and hold repair       -0.026             +0.122 / +0.054
+   after the diodes (394, 35 s)      -0.106             +0.143 / +0.051
+   after the second repair (final)   +0.003             +0.140 / +0.050
+
+Every route of G31b ends without overflow, the incremental ones included, and
+8 antenna nets are left for the repair after detailed routing. Left at the
+slow corner: 9 pins at a 1.14 ns edge against 1.0 (one net that feeds two
+clock gates' scan enables), the two clock nets with a fanout of 32, and two
+SRAM outputs at 0.07 pF against 0.06.
+
+G32 is the same stage on C32 (8 threads). Before repair its setup was
+-1.486 ns (G31b: -4.017); after the diodes (482, against 394) it fell to
+-1.871 ns, and its second incremental route found overflow and was still
+rerouting after more than half an hour. So the placement of P31 routes more
+easily at global routing than that of P32, although it starts with worse
+setup; R31 is the detailed route of G31b.
