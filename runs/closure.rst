@@ -750,7 +750,10 @@ SRAM outputs at 0.07 pF against 0.06.
 
 G32 is the same stage on C32 (8 threads). Before repair its setup was
 -1.486 ns (G31b: -4.017); after the diodes (482, against 394) it fell to
--1.871 ns, and its second incremental route found overflow and was still
-rerouting after more than half an hour. So the placement of P31 routes more
+-1.871 ns, and its second incremental route found overflow, rerouted for 50
+minutes and stopped (GRT-0232). The router then held no routes, and
+``check_antennas`` stopped the stage (ANT-0008); the check now stops the stage
+itself when an incremental route stops. The check also took the placer's
+``Total cells`` line for the table's total, which is fixed. So the placement of P31 routes more
 easily at global routing than that of P32, although it starts with worse
 setup; R31 is the detailed route of G31b.
