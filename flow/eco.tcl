@@ -58,7 +58,23 @@ repair_design
 # it is done here, on the routed block, where only the split nets are routed again.
 while {[split_clock_fanout 8 sg13g2_buf_4]} {}
 set fed [remove_loadless_buffers]
+
+# Legalization
+# Cells that the repair left as they were are locked, so that only new and resized cells
+# move and every other net keeps its wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Touched nets: every net of a cell that is new, resized or moved, and every net without wires
