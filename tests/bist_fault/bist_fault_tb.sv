@@ -9,6 +9,7 @@ module bist_fault_tb;
   localparam logic [7:0] REG_BIST_FAIL_LOW = 8'h05;
   localparam logic [7:0] REG_BIST_DIAG = 8'h06;
   localparam logic [7:0] REG_BIST_DIAG_ADDR = 8'h07;
+  localparam int SRAM_COUNT = 14;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -82,6 +83,24 @@ module bist_fault_tb;
     .cfg_out_valid        (cfg_out_valid),
     .cfg_out_data         (cfg_out_data)
   );
+
+  // A_BIST_EN rises and falls on all 14 macros in the same cycle ("Saraghrar-SWS interface",
+  // section "Memory BIST", steps 3 and 5)
+  always @(negedge core_clk) begin
+    int high;
+    if (core_rst_n === 1'b1) begin
+      high = 0;
+      foreach (bist_fault_pkg::bist_enable[name]) high += int'(bist_fault_pkg::bist_enable[name]);
+      if (bist_fault_pkg::bist_enable.num() != SRAM_COUNT) begin
+        $display("ERROR at %0t ps: %0d of %0d SRAM models report A_BIST_EN", $time, bist_fault_pkg::bist_enable.num(),
+                 SRAM_COUNT);
+        errors++;
+      end else if (high != 0 && high != SRAM_COUNT) begin
+        $display("ERROR at %0t ps: A_BIST_EN is high at %0d of %0d macros", $time, high, SRAM_COUNT);
+        errors++;
+      end
+    end
+  end
 
   // Ring packets: the fourth byte that comes back carries the read data
   task automatic ring_packet(input logic [7:0] command, input logic [7:0] address, input logic [7:0] data,

@@ -1,7 +1,15 @@
-// SRAM models with the kit macros' names and pins, and one stuck bit chosen per instance
+// SRAM models with the kit macros' names and pins, one stuck bit chosen per instance, and checks
+// of how the design drives them
 //
 // An instance is faulty when its path contains the text of +fault_a_path (or +fault_b_path).
 // The bit +fault_a_bit of word +fault_a_addr then always reads +fault_a_value.
+
+// A_BIST_EN of each model by path, for the bench
+package bist_fault_pkg;
+
+  bit bist_enable [string];
+
+endpackage
 
 module bist_fault_sram #(
   parameter integer WIDTH = 64
@@ -92,6 +100,17 @@ module bist_fault_sram #(
     end else if (enable && read) begin
       read_data <= faulty(address, memory[address]);
     end
+  end
+
+  initial bist_fault_pkg::bist_enable[$sformatf("%m")] = A_BIST_EN;
+
+  always @(A_BIST_EN) bist_fault_pkg::bist_enable[$sformatf("%m")] = A_BIST_EN;
+
+  // Write-through (A_REN high in a write) is an operation of its own in the datasheet. The March
+  // ("Saraghrar-SWS interface", section "Memory BIST"), the fill and the ports only read or write,
+  // so one is reported, although its data never reaches a port.
+  always @(posedge clock) begin
+    if (enable && write && read) $display("ERROR at %0t ps: %m writes through at address %0d", $time, address);
   end
 
   assign A_DOUT = read_data;
