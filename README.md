@@ -79,7 +79,9 @@ the same registers as the functional pins, so no port sees them; 7 changes
 only the diagnosis address, which the BIST fault test (`tests/run_bist_fault.sh`)
 catches but the testbench cannot, since no memory fails through the ports; 19
 makes a quarter bank's BIST writes write-through, one cycle after each read's
-compare; 90 makes a port's first-column check always pass, which no legal
+compare. The BIST fault test (`tests/run_bist_fault.sh`) fails 1, 19 and 92
+on hand-made copies, but sign-off counts only its own runs of the testbench.
+90 makes a port's first-column check always pass, which no legal
 sequence can see because columns arrive in order.
 
 ## Using it
@@ -247,11 +249,18 @@ classes of the closure work:
    placement's timing-driven passes took 36 of its 37 minutes, and with the
    anchors they are no longer needed. Every check that CI made stays in it.
 10. The BIST fault SRAM model is in `tests/cases/`. Mutant 19 still
-    survives: it raises a quarter bank's read enable during BIST writes, and
-    simulation of every testbench run and of BIST aborts at every March
-    element found no output that differs at any clock edge, so no test can
-    see it; sign-off's proof of it stops without an answer. The mutant bar
-    passes with 27 of 30.
+    survives sign-off's count, which runs only the testbench: it raises a
+    quarter bank's read enable during BIST writes (write-through), and no
+    block output differs at any clock edge. A bounded-free proof on a copy
+    (PDR, 1.4 s) shows that the mutant's BIST compare always equals the
+    original's; the same proof for the quarter port's response had no
+    answer after 40 minutes. A check bound to the SRAM models in the
+    testbench kills it, but sign-off's `design` check rejects a bench that
+    reaches inside the block, so that check lives in the BIST fault test
+    (`tests/run_bist_fault.sh`) instead: its SRAM models report every
+    write-through and the bench checks that `A_BIST_EN` agrees on all 14
+    macros. On hand-made mutant copies it fails mutants 1, 19 and 92 and
+    passes the RTL (9 of 9). The mutant bar passes with 27 of 30.
 
 Other open points:
 
