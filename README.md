@@ -251,7 +251,7 @@ classes of the closure work:
 10. The BIST fault SRAM model is in `tests/cases/`. Mutant 19 still
     survives sign-off's count, which runs only the testbench: it raises a
     quarter bank's read enable during BIST writes (write-through), and no
-    block output differs at any clock edge. A bounded-free proof on a copy
+    block output differs at any clock edge. An unbounded proof on a copy
     (PDR, 1.4 s) shows that the mutant's BIST compare always equals the
     original's; the same proof for the quarter port's response had no
     answer after 40 minutes. A check bound to the SRAM models in the
