@@ -757,3 +757,38 @@ itself when an incremental route stops. The check also took the placer's
 ``Total cells`` line for the table's total, which is fixed. So the placement of P31 routes more
 easily at global routing than that of P32, although it starts with worse
 setup; R31 is the detailed route of G31b.
+
+Detailed route of G31b (R31)
+----------------------------
+
+R31 is the detailed-route stage on G31b (10 threads, the default bound of
+20), the first detailed route with TopMetal1 closed over the banks and with
+no jumpers. Markers after each pass, from the router's DRT-0199 lines, with
+R28 for comparison:
+
+.. code-block:: text
+
+   pass     0       1       2       3       4      5      6      7
+   R31  70,353  43,374  40,997  15,224  10,052  7,624  6,486  6,041
+   R28  75,458  47,573  44,369  14,576   9,563  7,392  6,812  6,439
+
+Passes took 10 to 14 minutes each; from pass 4 on the router used only about
+four of its ten threads on average (pass 5: 39 minutes of processor time in
+11 minutes), since a few slow regions decide each pass's end. Closing
+TopMetal1 did not make the route converge faster. It did move the markers:
+after pass 5 (``5_2_route_drc.rpt-5.rpt``) 3,606 Metal5 markers lie over the
+banks (R28: about 5,300), and 2,964 Metal2 markers in the channels and bands
+(2,068 of them between x = 900 and 1,000 um and y = 700 and 1,000 um, in the
+channel between the second and third pairs of banks). Only 319 markers
+involve VDD or VSS.
+
+The Metal5 shorts over the banks are 0.2 by 0.2 um boxes at the x positions
+of the TopMetal1 tracks (for example 1221.26 um = 1.46 + 535 x 2.28 um over
+H1), spread across the middle four pairs rather than at their edges. They
+are wrong-way steps between Metal5 tracks where nothing else can take a net
+up or down over a bank. The global route puts 874 nets at most across a
+column (``tools/route_crossings.py`` on G31b, unchanged from G28), 51% of
+the free tracks, so the shortage is not of tracks but of the router's
+freedom to keep each net on one track across the bank: its workers see only
+a part of the crossing, and a net whose track is taken inside a worker can
+only step sideways on Metal5.

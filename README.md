@@ -55,12 +55,12 @@ report, and the detailed route stops on it (`runs/closure.rst`).
 | aspect ratio | 1.8:1, long side east-west | 1.8000 (die 2318.88 x 1288.27 um) | run P10 |
 | scan chains | 16 in 4 groups, balanced within 5% | 349 to 357 flops, 2.3% apart | run P10 |
 | placed timing, all modes | met | setup -0.254 ns (TNS -1.688, func, slow) in the flow's view; global placement 1 minute | run P19, commit 9a6e106 |
-| timing after the clock tree | met | setup +0.089 ns, hold +0.030 ns, 956 hold buffers (flow's view, both corners) | run C19, commit 9a6e106 |
+| timing after the clock tree | met | setup -0.713 ns at one endpoint, hold +0.039 ns, 900 hold buffers (flow's view, both corners; C19 at 8 threads on the old machine: +0.089 ns) | run C31, commit 8c1f4af at 14 threads |
 | macros' clock ahead of bank registers | about 0.8 ns | 0.55 to 1.02 ns (slow), 0.19 to 0.53 ns (fast) | `make flow-clocks`, run C10 rebuilt at commit 1af77af |
 | clock insertion and skew | port registers within 0.5 ns of their clock's mean, edges under 150 ps | every clock item of sign-off passes on the routed block (41 items); after the tree `core_clk` port registers +0.473 ns, `test_clk` -0.158 ns, ring tree within 0.068 ns, slowest edge 0.167 ns at a macro `A_CLK` (slow) | sign-off `clocks`, run R20; `flow/report_clocks.tcl` on C19 |
 | hold buffers | under 10% of cell area | 1,620 buffers, 24,719 um², 3.01% of 821,453 um² | `flow/check_hold_area.tcl`, run R20 |
-| global route | no overflow | 0 overflows, with the supply pad rows closed across the banks (G20: 0 with them open; G18: 438 with the old supply stacks) | run G28, commit 5f00c33 |
-| timing after global routing and repair | met | setup +0.008 ns, hold +0.148 ns slow and +0.080 ns fast, estimated; 152 antenna diodes and 266 jumpers, then 13 antenna nets after the second repair | run G28, commit 5f00c33 |
+| global route | no overflow | 0 overflows in every route, the incremental ones after repair and diodes included, with the supply pad rows and TopMetal1 closed over the banks (G32 on the 8-thread placement: overflow left after the diodes) | run G31b, commit 613f3aa |
+| timing after global routing and repair | met | setup +0.003 ns, hold +0.140 ns slow and +0.050 ns fast, estimated; 394 antenna diodes, then 8 antenna nets after the second repair | run G31b, commit 613f3aa |
 | detailed route | no violation | 1,825 router markers after pass 11 of R28 (stopped in pass 12, no database); after pass 5 about 5,000 of its 7,392 were Metal5 shorts between signal nets over the banks (R20: 9,565 after its antenna round, 5,251 before; 11 antenna nets at sign-off) | run R28 at commit 5f00c33; run R20, commit 58974c2 |
 | utilization, routed | reported | 63.5% (821,453 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run R20 |
 | static IR drop, full-toggle shift | under 2% at 1.25 times the power | 1.533% on VDD and 1.083% on VSS at its own power, 1.92% and 1.35% at 1.25 times (worst VDD node in channel 3 at 1446.7, 711.1 um) | `make flow-shift-ir`, run R20 (maps `runs/ir_shift_vdd_r20.png`, `runs/ir_shift_vss_r20.png`) |
