@@ -72,7 +72,7 @@ report, and the detailed route stops on it (`runs/closure.rst`).
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on R20's final database |
 | hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | R20: abstract's 1,259 pins as in the database, but 13 nets without parasitics in the slow SPEF (miss: outputs of buffers that drive nothing, 12 of them left by the clock tree stage; the flow now removes such buffers after repair, not yet on a final database); R12: all pins, 1,824 Liberty values within tolerance, every net annotated | `make handoff handoff-check` on R20's and R12's final databases |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 22.6 minutes in a clean clone with an empty HOME, 8 steps pass (26.5 at 6469968; 35.8 at 5f00c33 on 5 cores at low priority beside a detailed route) | `.ci/run` at commit 8c1f4af |
+| CI | about 20 minutes | 13.3 minutes in a clean clone with an empty HOME, 8 steps pass, at low priority beside a detailed route (22.6 at 8c1f4af) | `.ci/run` at commit 758e160 |
 
 The mutant survivors: 1 and 92 keep a bank's BIST pins selected, which reach
 the same registers as the functional pins, so no port sees them; 7 changes
@@ -101,7 +101,7 @@ flow from synthesis through detailed placement with the floorplan and scan
 check and the placed timing in every mode, the clocking and BIST fault tests,
 the flow's own fault cases, the four-state and scan shift simulations on the
 placed database, and `signoff run --early` on the placed database. Its last
-line counts the steps. It takes about 23 minutes.
+line counts the steps. It takes about 15 to 25 minutes.
 
 | command | what it does |
 |---|---|
