@@ -792,3 +792,11 @@ the free tracks, so the shortage is not of tracks but of the router's
 freedom to keep each net on one track across the bank: its workers see only
 a part of the crossing, and a net whose track is taken inside a worker can
 only step sideways on Metal5.
+
+.. image:: r31_markers_pass5.png
+
+The picture (``flow/layout_image.py`` on G31b's database with R31's markers
+after pass 5 in white) shows both groups: the Metal2 cluster in the channel
+west of the half banks, beside their register strip, where the half port's
+and the first full port's cells crowd, and the Metal5 markers in rows over
+the second, middle and fourth pairs.
