@@ -538,3 +538,23 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - not read
      - `closure <closure.rst>`_
+   * - R31
+     - 613f3aa (10 threads)
+     - detailed route of G31b, default bound of 20; stopped in pass 13, no database
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1,524 router markers after pass 12 (7,624 after pass 5)
+     - not read
+     - `closure <closure.rst>`_
+   * - R31u
+     - experiment on G31b (10 threads), Metal5 without wrong-way wires
+     - detailed route; stopped after pass 4, no database
+     - not read
+     - not read
+     - not read
+     - 0
+     - 12,117 router markers after pass 4 (R31: 10,052)
+     - not read
+     - `closure <closure.rst>`_

@@ -768,14 +768,17 @@ R28 for comparison:
 
 .. code-block:: text
 
-   pass     0       1       2       3       4      5      6      7
-   R31  70,353  43,374  40,997  15,224  10,052  7,624  6,486  6,041
-   R28  75,458  47,573  44,369  14,576   9,563  7,392  6,812  6,439
+   pass     0       1       2       3       4      5      6      7      8      9     10     11     12
+   R31  70,353  43,374  40,997  15,224  10,052  7,624  6,486  6,041  5,546  5,220  3,137  2,235  1,524
+   R28  75,458  47,573  44,369  14,576   9,563  7,392  6,812  6,439  6,092  5,512  3,144  1,825      -
 
-Passes took 10 to 14 minutes each; from pass 4 on the router used only about
-four of its ten threads on average (pass 5: 39 minutes of processor time in
-11 minutes), since a few slow regions decide each pass's end. Closing
-TopMetal1 did not make the route converge faster. It did move the markers:
+Passes 0 to 7 took 10 to 14 minutes each, and passes 8 to 12 took 16, 18,
+23, 26 and 33 minutes. From pass 4 on the router used only about four of its
+ten threads on average (pass 5: 39 minutes of processor time in 11 minutes),
+since a few slow regions decide each pass's end. At a third fewer markers a
+pass, the bound of 20 would have ended near 100 markers, about three hours
+later; R31 was stopped in pass 13 without a database. Closing TopMetal1 did
+not make the route converge faster. It did move the markers:
 after pass 5 (``5_2_route_drc.rpt-5.rpt``) 3,606 Metal5 markers lie over the
 banks (R28: about 5,300), and 2,964 Metal2 markers in the channels and bands
 (2,068 of them between x = 900 and 1,000 um and y = 700 and 1,000 um, in the
@@ -800,3 +803,33 @@ after pass 5 in white) shows both groups: the Metal2 cluster in the channel
 west of the half banks, beside their register strip, where the half port's
 and the first full port's cells crowd, and the Metal5 markers in rows over
 the second, middle and fourth pairs.
+
+Metal5 held to its own direction (R31u)
+---------------------------------------
+
+If the Metal5 shorts over the banks are the router's sideways steps, a
+Metal5 without wrong-way wires (``detailed_route_set_unidirectional_layer
+Metal5``) should remove them. R31u is R31's stage on the same G31b with that
+one line added (10 threads; a first start on 5 threads gave the same 64,084
+markers after pass 0, so the router's result does not depend on its thread
+count):
+
+.. code-block:: text
+
+   pass              0       1       2       3       4
+   R31u total    64,084  45,011  43,209  18,674  12,117
+   R31 total     70,353  43,374  40,997  15,224  10,052
+   R31u Metal5      301       -     519     517       -
+   R31 Metal5     9,140       -       -   4,139       -
+   R31u Metal4    7,304       -   6,862   4,283       -
+   R31 Metal4     5,557       -       -     779       -
+
+(shorts on each layer). The Metal5 shorts nearly vanish, but the nets that
+can no longer step over a bank change tracks in the channels, where Metal4
+(upright) and Metal2 then carry more faults, and the total stays above
+R31's from pass 1 on. The flow therefore keeps the router's default. What
+the two runs show together is that the crossings need their tracks planned
+before the detailed route: each net crossing a pair of banks has to reach
+one free Metal5 track in the channel and keep it across the pair, which the
+global route does not decide and the detailed router's regions, each seeing
+a part of the crossing, settle only slowly.

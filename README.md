@@ -25,21 +25,17 @@ bank to the grid. `doc/layout_placed.png` is the placed block of run P16.
 
 **Status: not signed off. The latest routed database with a sign-off run is
 run R20's (9,565 router markers, no ECO); RTL frozen at commit d29e439.**
-The flow's global route now ends without overflow with each supply pad row
-closed across its bank (run G28, commit 5f00c33), and its repair after the
-antenna diodes leaves setup +0.008 ns and hold +0.080 ns (estimated). Its
-detailed route (R28) fell from 75,458 markers to 5,512 in ten passes, about
-as R20 did, and then to 1,825 after pass 11, when the router's later
-passes took about 35 minutes each; it was stopped in pass 12 without a
-database. After pass 5 some 5,000 of its markers were Metal5 shorts between
-signal nets over the banks, although the crossings use only half of the
-free Metal5 tracks there. Many cluster where 56 nets come down from TopMetal1 inside a bank,
-so the flow now closes TopMetal1 to signals over the banks too (commit after
-5f00c33; global route without overflow, run G29); no detailed route has run
-with it. The last incremental global route of both G28 and G30 warned of
-congestion (GRT-0115) without writing a congestion report, so the flow's
-no-overflow rule missed it for R28; the flow now turns that warning into a
-report, and the detailed route stops on it (`runs/closure.rst`).
+The flow was rebuilt on a new machine at 14 threads (P31, C31). Its global
+route closes the supply pad rows and TopMetal1 over the banks, repairs
+antennas with diodes only, and ends every route, the incremental ones
+after repair included, without overflow (run G31b, commit 613f3aa: setup
++0.003 ns, hold +0.050 ns fast, estimated). Its detailed route (R31, the
+default bound of 20 passes) fell from 70,353 markers to 1,524 in thirteen
+passes, as R28 did before it, at 10 to 30 minutes a pass, and could not
+end in the time left; it leaves no database. So no routed database newer
+than R20's exists, and the ECO stage has not run. The markers are Metal5
+shorts over the banks and Metal2 faults in the channel west of the half
+banks (`runs/closure.rst`, R31).
 
 ## Targets and results
 
@@ -61,7 +57,7 @@ report, and the detailed route stops on it (`runs/closure.rst`).
 | hold buffers | under 10% of cell area | 1,620 buffers, 24,719 um², 3.01% of 821,453 um² | `flow/check_hold_area.tcl`, run R20 |
 | global route | no overflow | 0 overflows in every route, the incremental ones after repair and diodes included, with the supply pad rows and TopMetal1 closed over the banks (G32 on the 8-thread placement: overflow left after the diodes) | run G31b, commit 613f3aa |
 | timing after global routing and repair | met | setup +0.003 ns, hold +0.140 ns slow and +0.050 ns fast, estimated; 394 antenna diodes, then 8 antenna nets after the second repair | run G31b, commit 613f3aa |
-| detailed route | no violation | 1,825 router markers after pass 11 of R28 (stopped in pass 12, no database); after pass 5 about 5,000 of its 7,392 were Metal5 shorts between signal nets over the banks (R20: 9,565 after its antenna round, 5,251 before; 11 antenna nets at sign-off) | run R28 at commit 5f00c33; run R20, commit 58974c2 |
+| detailed route | no violation | 1,524 router markers after pass 12 of R31 (stopped, no database; R28: 1,825 after pass 11); after pass 5 about 3,600 of its 7,624 were Metal5 shorts over the banks and about 3,000 Metal2 faults in the channels (R20: 9,565 after its antenna round; 11 antenna nets at sign-off) | run R31 on G31b, commit 613f3aa; run R20, commit 58974c2 |
 | utilization, routed | reported | 63.5% (821,453 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run R20 |
 | static IR drop, full-toggle shift | under 2% at 1.25 times the power | 1.533% on VDD and 1.083% on VSS at its own power, 1.92% and 1.35% at 1.25 times (worst VDD node in channel 3 at 1446.7, 711.1 um) | `make flow-shift-ir`, run R20 (maps `runs/ir_shift_vdd_r20.png`, `runs/ir_shift_vss_r20.png`) |
 | static IR drop, workload | under 1.6% at workload power | 0.378% on VDD, 0.404% on VSS at 192.2 mW (0.47% and 0.50% at 1.25 times) | sign-off `ir` and `power`, run R20 |
@@ -141,8 +137,8 @@ Metal5 in a global route, by where they come from.
 
 Routed figures are those of run R20 (flow commit 58974c2 with `make -o
 build/flow/5_3_eco.odb final`, RTL d29e439) and its sign-off runs, with
-and without the kit's decks. Placement, clock-tree and global-route
-figures are those of runs P19, C19 and G28 (`runs/closure.rst`). By the
+and without the kit's decks. Placement figures are those of run P19,
+clock-tree and global-route figures those of C31 and G31b (`runs/closure.rst`). By the
 classes of the closure work:
 
 1. Routability. The Metal5 crossings of R12's global route were tabled by
@@ -176,16 +172,26 @@ classes of the closure work:
    commit 5f00c33); a small change of the clock tree moved it to 74 (G26;
    neither no reserve, G27a, nor obstructions cut at the pads, G27b, cured
    that), so the route is near its edge at the supply stack columns. R28,
-   the detailed route of G28, was at 5,512 markers after pass 9 and 1,825
-   after pass 11 (stopped in pass 12, no database); after pass 5 about 5,000
-   were Metal5 shorts between signal nets over the banks, while the
-   busiest bank column uses 52% of its free Metal5 tracks. The record traces
-   them to nets that turn through TopMetal1 inside a bank and to the banks'
-   edges; TopMetal1 is now closed over the banks (G29: no overflow, no net
-   turning inside a bank; G30, the flow's stage with it: setup +0.019 ns,
-   hold +0.100 ns fast, estimated), untested by a detailed route. The last
-   incremental routes of G28 and G30 warned of congestion (GRT-0115), which
-   the flow now reports and stops on before detailed routing.
+   the detailed route of G28, was at 1,825 markers after pass 11 (stopped
+   in pass 12, no database); after pass 5 about 5,000 were Metal5 shorts
+   between signal nets over the banks. TopMetal1 is now closed over the
+   banks, and antennas are repaired at global routing with diodes only,
+   since the router's jumpers corrupted its usage counts (G31: 689% on
+   Metal4 after them), which may also explain the GRT-0115 warnings of G28
+   and G30. On the rebuilt placement P31 every global route of G31b ends
+   without overflow (setup +0.003 ns, hold +0.050 ns fast, estimated).
+   Its detailed route R31 followed R28's course (70,353 markers after pass
+   0, 7,624 after pass 5, 1,524 after pass 12, about a third fewer a pass
+   from pass 9 on, at 20 to 30 minutes a pass) and could not end inside
+   the session; about 3,600 of its markers after pass 5 were Metal5 shorts
+   over the banks at the TopMetal1 track positions, and about 2,000 Metal2
+   markers crowd the channel west of the half banks (`runs/r31_markers_pass5.png`).
+   With Metal5 held to its own direction (R31u, experiment) the Metal5
+   shorts fell to about 500, but the channels' Metal2 and Metal4 took
+   their place (18,674 markers after pass 3 against 15,224), so the flow
+   does not use it. The next steps are a detailed route long enough to
+   end (about eight hours from the global route at R31's pace), and
+   spreading the cells of the channel west of the half banks.
 2. Timing repair. Repair of slew, setup and hold on global-route parasitics
    is in the flow (G20: setup -1.034 to +0.035 ns, hold to +0.061 ns fast,
    then -0.363 ns after the incremental route and diodes, all of it
