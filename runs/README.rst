@@ -550,11 +550,11 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - `closure <closure.rst>`_
    * - R31u
      - experiment on G31b (10 threads), Metal5 without wrong-way wires
-     - detailed route; stopped after pass 4, no database
+     - detailed route; stopped in pass 6, no database
      - not read
      - not read
      - not read
      - 0
-     - 12,117 router markers after pass 4 (R31: 10,052)
+     - 9,963 router markers after pass 5 (R31: 7,624)
      - not read
      - `closure <closure.rst>`_

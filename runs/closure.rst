@@ -816,15 +816,16 @@ count):
 
 .. code-block:: text
 
-   pass              0       1       2       3       4
-   R31u total    64,084  45,011  43,209  18,674  12,117
-   R31 total     70,353  43,374  40,997  15,224  10,052
-   R31u Metal5      301       -     519     517       -
-   R31 Metal5     9,140       -       -   4,139       -
-   R31u Metal4    7,304       -   6,862   4,283       -
-   R31 Metal4     5,557       -       -     779       -
+   pass              0       1       2       3       4      5
+   R31u total    64,084  45,011  43,209  18,674  12,117  9,963
+   R31 total     70,353  43,374  40,997  15,224  10,052  7,624
+   R31u Metal5      301       -     519     517       -    519
+   R31 Metal5     9,140       -       -   4,139       -  3,709
+   R31u Metal4    7,304       -   6,862   4,283       -  3,449
+   R31 Metal4     5,557       -       -     779       -    297
 
-(shorts on each layer). The Metal5 shorts nearly vanish, but the nets that
+(shorts on each layer). R31u was stopped in pass 6. The Metal5 shorts fall
+to about 500, where they stay from pass 2 on with 70 Via4 cut-spacing faults, but the nets that
 can no longer step over a bank change tracks in the channels, where Metal4
 (upright) and Metal2 then carry more faults, and the total stays above
 R31's from pass 1 on. The flow therefore keeps the router's default. What

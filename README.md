@@ -188,7 +188,7 @@ classes of the closure work:
    markers crowd the channel west of the half banks (`runs/r31_markers_pass5.png`).
    With Metal5 held to its own direction (R31u, experiment) the Metal5
    shorts fell to about 500, but the channels' Metal2 and Metal4 took
-   their place (18,674 markers after pass 3 against 15,224), so the flow
+   their place (9,963 markers after pass 5 against 7,624), so the flow
    does not use it. The next steps are a detailed route long enough to
    end (about eight hours from the global route at R31's pace), and
    spreading the cells of the channel west of the half banks.
