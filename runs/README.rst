@@ -540,12 +540,12 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - `closure <closure.rst>`_
    * - R31
      - 613f3aa (10 threads)
-     - detailed route of G31b, default bound of 20; stopped in pass 13, no database
+     - detailed route of G31b, default bound of 20; stopped in pass 14, no database
      - not read
      - not read
      - not read
      - 0
-     - 1,524 router markers after pass 12 (7,624 after pass 5)
+     - 970 router markers after pass 13 (7,624 after pass 5)
      - not read
      - `closure <closure.rst>`_
    * - R31u

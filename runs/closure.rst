@@ -768,16 +768,17 @@ R28 for comparison:
 
 .. code-block:: text
 
-   pass     0       1       2       3       4      5      6      7      8      9     10     11     12
-   R31  70,353  43,374  40,997  15,224  10,052  7,624  6,486  6,041  5,546  5,220  3,137  2,235  1,524
-   R28  75,458  47,573  44,369  14,576   9,563  7,392  6,812  6,439  6,092  5,512  3,144  1,825      -
+   pass     0       1       2       3       4      5      6      7      8      9     10     11     12    13
+   R31  70,353  43,374  40,997  15,224  10,052  7,624  6,486  6,041  5,546  5,220  3,137  2,235  1,524   970
+   R28  75,458  47,573  44,369  14,576   9,563  7,392  6,812  6,439  6,092  5,512  3,144  1,825      -     -
 
-Passes 0 to 7 took 10 to 14 minutes each, and passes 8 to 12 took 16, 18,
-23, 26 and 33 minutes. From pass 4 on the router used only about four of its
+Passes 0 to 7 took 10 to 14 minutes each, and passes 8 to 13 took 16, 18,
+23, 26, 33 and 40 minutes. From pass 4 on the router used only about four of its
 ten threads on average (pass 5: 39 minutes of processor time in 11 minutes),
 since a few slow regions decide each pass's end. At a third fewer markers a
-pass, the bound of 20 would have ended near 100 markers, about three hours
-later; R31 was stopped in pass 13 without a database. Closing TopMetal1 did
+pass, the bound of 20 would have ended near 50 markers, about four hours
+later; R31 was stopped in pass 14 without a database. After pass 13, 583
+of its 970 markers are Metal5 shorts and 307 are Metal2 faults. Closing TopMetal1 did
 not make the route converge faster. It did move the markers:
 after pass 5 (``5_2_route_drc.rpt-5.rpt``) 3,606 Metal5 markers lie over the
 banks (R28: about 5,300), and 2,964 Metal2 markers in the channels and bands

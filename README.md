@@ -30,9 +30,9 @@ route closes the supply pad rows and TopMetal1 over the banks, repairs
 antennas with diodes only, and ends every route, the incremental ones
 after repair included, without overflow (run G31b, commit 613f3aa: setup
 +0.003 ns, hold +0.050 ns fast, estimated). Its detailed route (R31, the
-default bound of 20 passes) fell from 70,353 markers to 1,524 in thirteen
-passes, as R28 did before it, at 10 to 30 minutes a pass, and could not
-end in the time left; it leaves no database. So no routed database newer
+default bound of 20 passes) fell from 70,353 markers to 970 in fourteen
+passes, as R28 did before it, at 10 to 40 minutes a pass, and was stopped
+in pass 14 without a database, about four hours before its bound. So no routed database newer
 than R20's exists, and the ECO stage has not run. The markers are Metal5
 shorts over the banks and Metal2 faults in the channel west of the half
 banks (`runs/closure.rst`, R31).
@@ -57,7 +57,7 @@ banks (`runs/closure.rst`, R31).
 | hold buffers | under 10% of cell area | 1,620 buffers, 24,719 um², 3.01% of 821,453 um² | `flow/check_hold_area.tcl`, run R20 |
 | global route | no overflow | 0 overflows in every route, the incremental ones after repair and diodes included, with the supply pad rows and TopMetal1 closed over the banks (G32 on the 8-thread placement: overflow left after the diodes) | run G31b, commit 613f3aa |
 | timing after global routing and repair | met | setup +0.003 ns, hold +0.140 ns slow and +0.050 ns fast, estimated; 394 antenna diodes, then 8 antenna nets after the second repair | run G31b, commit 613f3aa |
-| detailed route | no violation | 1,524 router markers after pass 12 of R31 (stopped, no database; R28: 1,825 after pass 11); after pass 5 about 3,600 of its 7,624 were Metal5 shorts over the banks and about 3,000 Metal2 faults in the channels (R20: 9,565 after its antenna round; 11 antenna nets at sign-off) | run R31 on G31b, commit 613f3aa; run R20, commit 58974c2 |
+| detailed route | no violation | 970 router markers after pass 13 of R31 (stopped, no database; R28: 1,825 after pass 11); after pass 5 about 3,600 of its 7,624 were Metal5 shorts over the banks and about 3,000 Metal2 faults in the channels (R20: 9,565 after its antenna round; 11 antenna nets at sign-off) | run R31 on G31b, commit 613f3aa; run R20, commit 58974c2 |
 | utilization, routed | reported | 63.5% (821,453 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run R20 |
 | static IR drop, full-toggle shift | under 2% at 1.25 times the power | 1.533% on VDD and 1.083% on VSS at its own power, 1.92% and 1.35% at 1.25 times (worst VDD node in channel 3 at 1446.7, 711.1 um) | `make flow-shift-ir`, run R20 (maps `runs/ir_shift_vdd_r20.png`, `runs/ir_shift_vss_r20.png`) |
 | static IR drop, workload | under 1.6% at workload power | 0.378% on VDD, 0.404% on VSS at 192.2 mW (0.47% and 0.50% at 1.25 times) | sign-off `ir` and `power`, run R20 |
@@ -181,9 +181,9 @@ classes of the closure work:
    and G30. On the rebuilt placement P31 every global route of G31b ends
    without overflow (setup +0.003 ns, hold +0.050 ns fast, estimated).
    Its detailed route R31 followed R28's course (70,353 markers after pass
-   0, 7,624 after pass 5, 1,524 after pass 12, about a third fewer a pass
-   from pass 9 on, at 20 to 30 minutes a pass) and could not end inside
-   the session; about 3,600 of its markers after pass 5 were Metal5 shorts
+   0, 7,624 after pass 5, 970 after pass 13, about a third fewer a pass
+   from pass 9 on, at 20 to 40 minutes a pass) and was stopped in pass 14
+   without a database; about 3,600 of its markers after pass 5 were Metal5 shorts
    over the banks at the TopMetal1 track positions, and about 2,000 Metal2
    markers crowd the channel west of the half banks (`runs/r31_markers_pass5.png`).
    With Metal5 held to its own direction (R31u, experiment) the Metal5
