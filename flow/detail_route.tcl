@@ -18,8 +18,17 @@ require_no_overflow $build/reports
 # A bound of N runs N + 1 passes.
 set passes [expr {[info exists ::env(FLOW_ROUTE_PASSES)] ? $::env(FLOW_ROUTE_PASSES) : 20}]
 set route_args [list -droute_end_iter $passes -drc_report_iter_step 5 -verbose 1]
+# FLOW_ROUTE_SCHEDULE names a pass table of flow/route_schedule.tcl; without it the router
+# runs its own.
+source flow/route_schedule.tcl
+set schedule [expr {[info exists ::env(FLOW_ROUTE_SCHEDULE)] ? $::env(FLOW_ROUTE_SCHEDULE) : ""}]
 set start [clock seconds]
-set markers [route_counting_markers -output_drc $build/reports/5_2_route_drc.rpt {*}$route_args]
+if {$schedule eq ""} {
+  set markers [route_counting_markers -output_drc $build/reports/5_2_route_drc.rpt {*}$route_args]
+} else {
+  set markers [route_by_schedule $schedule $passes $build/reports/5_2_route_drc.rpt \
+    -drc_report_iter_step 5 -verbose 1]
+}
 puts "Detailed route: [expr {[clock seconds] - $start}] s, $markers markers"
 
 # Antennas
