@@ -21,6 +21,7 @@
 #   default   the router's own table (passes 0 to 24)
 #   wideN     the same table with every repair pass (rip-up mode DRC or near DRC) on
 #             regions of N cells, the offsets scaled by N / 7
+#   wideN@P   the same from pass P on, the router's own table before it
 
 proc route_default_table {} {
   set s 8
@@ -62,13 +63,19 @@ proc route_schedule {name} {
   if {$name eq "default"} {
     return $table
   }
-  if {![regexp {^wide(\d+)$} $name -> width] || $width < 7} {
-    error "route_schedule: unknown schedule '$name' (default or wideN with N of 7 or more)"
+  set from 0
+  if {![regexp {^wide(\d+)(?:@(\d+))?$} $name -> width from] || $width < 7} {
+    error "route_schedule: unknown schedule '$name' (default, wideN or wideN@P with N of 7 or more)"
+  }
+  if {$from eq ""} {
+    set from 0
   }
   set wide {}
+  set index -1
   foreach pass $table {
     lassign $pass size offset iters drc marker fixed decay ripup guide
-    if {$ripup != 1} {
+    incr index
+    if {$ripup != 1 && $index >= $from} {
       set size $width
       set offset [expr {int(round($offset * $width / 7.0))}]
     }
