@@ -42,13 +42,23 @@ set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0.05}
 # the bank is lost for the whole crossing. The router counts a pad only in the gcells under
 # its strap: run R20 ended with 7,213 Metal5 markers in rows at the pads after a global route
 # without overflow (G20). Each pad row is therefore closed across its whole bank by a Metal5
-# obstruction, with the layer's spacing on either side, which the detailed router obeys
-# too; on G20's input the global route then ends with 80 overflows (run G22).
+# obstruction; on G20's input the global route then ends with 80 overflows (run G22).
 # flow/final.tcl removes the obstructions again.
+#
+# The two routers count an obstruction differently. The global router takes the tracks
+# that its height holds (height / pitch); the detailed router keeps every wire its spacing
+# away from it, so it also loses each track whose centre lies within spacing plus half a
+# wire width (0.31 um) of either edge. With the rows drawn at the pads plus the spacing,
+# as up to commit 931adef, the detailed router lost about 1.5 tracks a row more than the
+# global router counted: on G33, in 71 rows of global-route cells over the banks more
+# nets cross than the detailed router has tracks (158 nets in excess, all over the middle
+# three pairs, where R31's Metal5 markers lie). So the global route sees each row as the
+# detailed router will (pads plus 0.31 um on either side), and flow/detail_route.tcl
+# shrinks the rows back to the pads themselves (pad_row_margin) before it routes.
 proc close_pad_rows {} {
   set block [ord::get_db_block]
   set metal5 [[[ord::get_db] getTech] findLayer Metal5]
-  set space [$metal5 getSpacing]
+  set space [pad_row_margin]
   set made 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270}} continue
@@ -186,7 +196,29 @@ repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 remove_loadless_buffers
 detailed_placement
 check_placement -verbose
-end_incremental_route $build/reports/5_1_congestion_antennas.rpt
+# When this last incremental route stops on overflow, its routes are lost (run G35: 4
+# overflows on Metal2 and Metal3 after 43 repair buffers, where the route before the diodes
+# had none). Every net is then routed again as at the start, and that route's own
+# congestion report decides whether the detailed route may start.
+if {[catch {end_incremental_route $build/reports/5_1_congestion_antennas.rpt} message]} {
+  puts "Second repair: $message"
+  file rename -force $build/reports/5_1_congestion_antennas.rpt $build/reports/5_1_incremental_stopped.txt
+  global_route_clock_first $build/reports/5_1_congestion_reroute $adjustments \
+    -congestion_iterations 50 -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  report_slack "after routing every net again"
+  # The new routes undo part of the repair (run G35b: setup -1.486 ns and 200 antenna nets
+  # after them), so the repair runs once more on them, and its incremental route must end
+  # without overflow.
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+  remove_loadless_buffers
+  detailed_placement
+  check_placement -verbose
+  end_incremental_route $build/reports/5_1_congestion_rerouted.rpt
+}
 check_antennas -report_file $build/reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing

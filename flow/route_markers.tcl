@@ -79,3 +79,10 @@ proc end_incremental_route {report args} {
     puts "Incremental global route: no overflow"
   }
 }
+
+# The detailed router's keep-out round a Metal5 obstruction, for a track's centre: the
+# layer's spacing plus half a wire width (flow/global_route.tcl, close_pad_rows).
+proc pad_row_margin {} {
+  set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+  return [expr {[$metal5 getSpacing] + [$metal5 getWidth] / 2}]
+}

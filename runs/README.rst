@@ -558,3 +558,63 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 9,963 router markers after pass 5 (R31: 7,624)
      - not read
      - `closure <closure.rst>`_
+   * - G33
+     - 0051580 (6 threads)
+     - global route, repair, diodes on C31 (the build of ``make``)
+     - +0.003 (estimated)
+     - 0.000
+     - +0.050 ns (estimated, fast)
+     - 0 in every route
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - R33
+     - 3bfce92 (5 threads), on G31b
+     - detailed route, schedule wide17 (repair passes on 17-cell regions); stopped in pass 3
+     - not read
+     - not read
+     - not read
+     - 0
+     - 29,012 router markers at 70% of pass 3 (R31: 27,656)
+     - not read
+     - `closure <closure.rst>`_
+   * - R33b, R33c
+     - 3bfce92 (4 and 6 threads)
+     - detailed routes, schedules wide11 and wide24; stopped in passes 2 and 3 for cores
+     - not read
+     - not read
+     - not read
+     - 0
+     - as R31 up to pass 2
+     - not read
+     - `closure <closure.rst>`_
+   * - R34
+     - 931adef (10 threads), on G33
+     - detailed route, schedule wide17@10; stopped at 90% of pass 10
+     - not read
+     - not read
+     - not read
+     - 0
+     - 5,266 router markers after pass 9, 3,273 at 90% of pass 10 (R31: 3,137 after pass 10)
+     - not read
+     - `closure <closure.rst>`_
+   * - G35
+     - 931adef with pad rows drawn as the detailed router sees them (5 threads)
+     - global route, repair, diodes; the last incremental route stopped on 4 overflows
+     - -0.170 after the diodes (estimated)
+     - not read
+     - +0.072 ns (estimated, fast)
+     - 0 in the first two routes, 4 in the last
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - G35b
+     - G35 with every net routed again after the last incremental route stopped
+     - global route, repair, diodes, second route of every net
+     - -1.486 (estimated)
+     - -78.804
+     - +0.063 ns (estimated, fast)
+     - 0; 7 bank rows with 9 crossings more than tracks (G33: 71 rows, 158)
+     - not run; 200 antenna nets
+     - not read
+     - `closure <closure.rst>`_

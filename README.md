@@ -35,7 +35,17 @@ passes, as R28 did before it, at 10 to 40 minutes a pass, and was stopped
 in pass 14 without a database, about four hours before its bound. So no routed database newer
 than R20's exists, and the ECO stage has not run. The markers are Metal5
 shorts over the banks and Metal2 faults in the channel west of the half
-banks (`runs/closure.rst`, R31).
+banks (`runs/closure.rst`, R31). A count of the Metal5 crossings of each
+row of global-route cells over each bank against the tracks that the
+detailed router can use (`flow/report_bank_rows.tcl`) found 71 rows with
+158 crossings more than tracks on the same route (G33), over the banks that
+held the markers: the global router counted each supply pad row's
+obstruction by its height, the detailed router lost another 0.31 um on each
+side of it. The flow now draws the rows for the global route as the
+detailed router sees them and shrinks them back before detailed routing;
+on that route (G35b) 7 rows with 9 crossings remain. Its detailed route
+(R35) was started in this state; wider router regions (R33, R34) gave no
+fewer markers at several times the time a pass (`runs/closure.rst`).
 
 ## Targets and results
 
@@ -189,9 +199,25 @@ classes of the closure work:
    With Metal5 held to its own direction (R31u, experiment) the Metal5
    shorts fell to about 500, but the channels' Metal2 and Metal4 took
    their place (9,963 markers after pass 5 against 7,624), so the flow
-   does not use it. The next steps are a detailed route long enough to
-   end (about eight hours from the global route at R31's pace), and
-   spreading the cells of the channel west of the half banks.
+   does not use it. The router draws a Metal5 wrong-way step only on the
+   track positions of TopMetal1, two layers up, which is where those shorts
+   lie. Running the router pass by pass (`flow/route_schedule.tcl`) with its
+   repair passes on regions wide enough to hold a bank crossing (17 and 24
+   cells against 7) made passes three to five times slower for no fewer
+   markers (R33 from pass 3, R34 from pass 10), so the flow keeps the
+   router's own table. The cause that was found instead is in the global
+   route's count: on G33, 71 rows of global-route cells over the banks carry
+   158 Metal5 crossings more than the detailed router has tracks there
+   (`flow/report_bank_rows.tcl`), since the supply pad rows' obstructions
+   were counted by their height while the detailed router also loses
+   0.31 um beside each. The flow's global route now sees the rows with that
+   keep-out and the detailed-route stage shrinks them back to the pads: 7
+   rows with 9 crossings in excess remain (G35b). That route's last
+   incremental route stopped on 4 overflows, so the stage now routes every
+   net again when that happens and repairs once more (G35c); R35, the
+   detailed route of G35b, is the test of the change. Still to do: a
+   detailed route to its end, and spreading the cells of the channel west
+   of the half banks.
 2. Timing repair. Repair of slew, setup and hold on global-route parasitics
    is in the flow (G20: setup -1.034 to +0.035 ns, hold to +0.061 ns fast,
    then -0.363 ns after the incremental route and diodes, all of it
