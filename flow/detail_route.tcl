@@ -15,38 +15,6 @@ require_no_overflow $build/reports
 # The global route saw each closed pad row over a bank as wide as the detailed router's
 # keep-out (flow/global_route.tcl, pad_row_margin); the detailed router keeps its own
 # spacing, so the rows shrink back to the pads.
-proc open_pad_row_margins {margin} {
-  set block [ord::get_db_block]
-  set metal5 [[[ord::get_db] getTech] findLayer Metal5]
-  set banks {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R90 R270}} {
-      lappend banks [$inst getBBox]
-    }
-  }
-  set shrunk 0
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne $metal5} continue
-    foreach bank $banks {
-      if {[$box xMin] == [$bank xMin] && [$box xMax] == [$bank xMax]} {
-        set low [expr {[$box yMin] + $margin}]
-        set high [expr {[$box yMax] - $margin}]
-        if {$high <= $low} {
-          error "pad row at y [$box yMin] is narrower than twice its margin"
-        }
-        odb::dbObstruction_destroy $obstruction
-        odb::dbObstruction_create $block $metal5 [$bank xMin] $low [$bank xMax] $high
-        incr shrunk
-        break
-      }
-    }
-  }
-  if {$shrunk == 0} {
-    error "no closed pad row found over the upright banks"
-  }
-  return $shrunk
-}
 puts "Pad rows shrunk to the pads: [open_pad_row_margins [pad_row_margin]]"
 
 # Routing

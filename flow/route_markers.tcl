@@ -86,3 +86,39 @@ proc pad_row_margin {} {
   set metal5 [[[ord::get_db] getTech] findLayer Metal5]
   return [expr {[$metal5 getSpacing] + [$metal5 getWidth] / 2}]
 }
+
+# Shrinks each Metal5 pad row over an upright bank (an obstruction as wide as the bank) by
+# margin on either side, back to the pads, and returns how many it shrank. It stops when
+# it finds none, or a row no wider than twice the margin.
+proc open_pad_row_margins {margin} {
+  set block [ord::get_db_block]
+  set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] in {R90 R270}} {
+      lappend banks [$inst getBBox]
+    }
+  }
+  set shrunk 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $metal5} continue
+    foreach bank $banks {
+      if {[$box xMin] == [$bank xMin] && [$box xMax] == [$bank xMax]} {
+        set low [expr {[$box yMin] + $margin}]
+        set high [expr {[$box yMax] - $margin}]
+        if {$high <= $low} {
+          error "pad row at y [$box yMin] is narrower than twice its margin"
+        }
+        odb::dbObstruction_destroy $obstruction
+        odb::dbObstruction_create $block $metal5 [$bank xMin] $low [$bank xMax] $high
+        incr shrunk
+        break
+      }
+    }
+  }
+  if {$shrunk == 0} {
+    error "no closed pad row found over the upright banks"
+  }
+  return $shrunk
+}

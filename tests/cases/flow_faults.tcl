@@ -142,6 +142,20 @@ expect_stop "detailed route without a marker count" \
 rename detailed_route {}
 rename detailed_route_kept detailed_route
 
+# Detailed route without the pad rows that the global route closed over the banks
+expect_stop "no closed pad row before the detailed route" [list open_pad_row_margins [pad_row_margin]]
+
+# A pad row too narrow to shrink by the detailed router's keep-out
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set bank [[lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] && [$inst getOrient] in {R90 R270} ? $inst : [continue]}}] 0] getBBox]
+set row [odb::dbObstruction_create $block $metal5 [$bank xMin] [$bank yMin] [$bank xMax] [expr {[$bank yMin] + 400}]]
+expect_stop "pad row narrower than twice the keep-out" [list open_pad_row_margins [pad_row_margin]]
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $metal5} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 puts "$passed passed, $failed failed"
 if {$failed} {
   error "the flow went on past a fault"
