@@ -119,6 +119,8 @@ line counts the steps. It takes about 15 to 25 minutes.
 | `make cts`, `make route`, `make eco`, `make final` | the clock tree, global routing with repair and detailed routing, the ECO on the routed database, and the final database, netlist, SPEF and GDS |
 | `make handoff`, `make handoff-check` | the hand-off views of the final database and their agreement check; `make handoff-check-faults` shows the check failing on wrong inputs |
 | `make flow-final-checks`, `make flow-shift-ir`, `make flow-timing-final` | hold-buffer area, shift edges at both corners and utilization; the shift-mode IR drop on both rails with a map picture of each; setup and hold of every mode at each corner, one a session |
+| `FLOW_ROUTE_PASSES=N`, `FLOW_ROUTE_SCHEDULE=wideN` or `wideN@P` with `make route` | a lower bound on the detailed router's passes (20 by default); the router run pass by pass with its repair passes on regions of N global-route cells (from pass P), an experiment that the flow does not use (`flow/route_schedule.tcl`) |
+| `DB=... KEEP_OUT=0 OUT=... openroad -exit flow/report_bank_rows.tcl` | Metal5 crossings of each row of global-route cells over each upright bank against the tracks that the detailed router can use; `tools/route_markers_table.py` tables a router marker report by kind, layer and bank |
 | `make flow-clocks` | clock insertion and skew at register and macro pins on a built stage (`STAGE=`) |
 | `make flow-recon-hop` | setup slack of the reconstruction bus's one full-period hop on a built stage (`STAGE=5_1_grt` or `final`) |
 | `make scan-sim`, `make four-state` | the scan shift simulation of all 16 chains and the four-state simulation on the placed database |
