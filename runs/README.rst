@@ -618,3 +618,23 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run; 200 antenna nets
      - not read
      - `closure <closure.rst>`_
+   * - G35c
+     - 8b50fa6 (3 threads)
+     - global route, repair, diodes, second route of every net and a third repair
+     - -0.055 (estimated)
+     - -0.168
+     - +0.068 ns (estimated, fast)
+     - 0 in every route that stands; 36 bank rows with 64 crossings in excess
+     - not run; 218 antenna nets
+     - not read
+     - `closure <closure.rst>`_
+   * - R35
+     - 8b50fa6 content (12 threads), on G35b
+     - detailed route, default bound of 20 (running)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1,442 router markers after pass 5, 657 after pass 8 (R31: 7,624 and 5,546)
+     - not read
+     - `closure <closure.rst>`_
