@@ -630,11 +630,31 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - `closure <closure.rst>`_
    * - R35
      - 8b50fa6 content (12 threads), on G35b
-     - detailed route, default bound of 20 (running)
+     - detailed route, default bound of 20, all 21 passes (159 minutes), database written
      - not read
      - not read
      - not read
      - 0
-     - 1,442 router markers after pass 5, 657 after pass 8 (R31: 7,624 and 5,546)
+     - 6 router markers after pass 20 (1,442 after pass 5; R31: 7,624); 192 antenna nets
+     - not read
+     - `closure <closure.rst>`_
+   * - R36
+     - 8b50fa6 (10 threads), on G35c
+     - detailed route, default bound of 20, all 21 passes (241 minutes), database written
+     - not read
+     - not read
+     - not read
+     - 0
+     - 9 router markers after pass 20 (2,536 after pass 5); 204 antenna nets
+     - not read
+     - `closure <closure.rst>`_
+   * - G35d
+     - 8b50fa6 with diodes inside the fallback (3 threads), not committed
+     - global route; stopped in the fallback's repair (EST-0104)
+     - not read
+     - not read
+     - not read
+     - 4 in the last incremental route, as G35
+     - not run
      - not read
      - `closure <closure.rst>`_

@@ -44,9 +44,11 @@ obstruction by its height, the detailed router lost another 0.31 um on each
 side of it. The flow now draws the rows for the global route as the
 detailed router sees them and shrinks them back before detailed routing;
 on that route (G35b) 7 rows with 9 crossings remain, and its detailed
-route (R35) fell to 1,442 markers after pass 5 and 657 after pass 8
-(R31: 7,624 and 5,546), the passes taking 3 to 7 minutes; Metal5 shorts
-over the banks are still most of what is left. Wider router regions (R33,
+route (R35) ended its 21 passes with 6 markers (R31: 7,624 after pass 5
+against R35's 1,442). The flow's own route (G35c, 36 rows with 64
+crossings in excess) routed to 9 markers (R36, commit 8b50fa6), with a
+database; its antenna repair did not run (204 nets), and the ECO stage,
+the final database and sign-off have not yet run on it. Wider router regions (R33,
 R34) gave no fewer markers at several times the time a pass
 (`runs/closure.rst`).
 
@@ -70,7 +72,7 @@ R34) gave no fewer markers at several times the time a pass
 | hold buffers | under 10% of cell area | 1,620 buffers, 24,719 um², 3.01% of 821,453 um² | `flow/check_hold_area.tcl`, run R20 |
 | global route | no overflow | G35c: 0 overflows in every route that stands (the last incremental route stopped on 4 and every net was routed again), 36 bank rows with 64 crossings in excess (G35b: 7 and 9; G33 before the pad-row change: 71 and 158), setup -0.055 ns and 218 antenna nets at the end (estimated); G31b: 0 overflows in every route, the incremental ones after repair and diodes included, with the supply pad rows and TopMetal1 closed over the banks (G32 on the 8-thread placement: overflow left after the diodes) | runs G35b and G35c, commit 8b50fa6; run G31b, commit 613f3aa |
 | timing after global routing and repair | met | setup +0.003 ns, hold +0.140 ns slow and +0.050 ns fast, estimated; 394 antenna diodes, then 8 antenna nets after the second repair | run G31b, commit 613f3aa |
-| detailed route | no violation | 657 router markers after pass 8 of R35 on G35b (1,442 after pass 5; running when this was written, no database yet); 970 router markers after pass 13 of R31 (stopped, no database; R28: 1,825 after pass 11); after pass 5 about 3,600 of its 7,624 were Metal5 shorts over the banks and about 3,000 Metal2 faults in the channels (R20: 9,565 after its antenna round; 11 antenna nets at sign-off) | run R35 on G35b, commit 8b50fa6; run R31 on G31b, commit 613f3aa; run R20, commit 58974c2 |
+| detailed route | no violation | 9 router markers after the 21 passes of R36 on G35c, the flow's route (4 Metal2, 2 Metal3, 3 Metal5 shorts; 204 antenna nets, repair not run); 6 after R35's on G35b; 970 router markers after pass 13 of R31 (stopped, no database; R28: 1,825 after pass 11); after pass 5 about 3,600 of its 7,624 were Metal5 shorts over the banks and about 3,000 Metal2 faults in the channels (R20: 9,565 after its antenna round; 11 antenna nets at sign-off) | runs R36 on G35c and R35 on G35b, commit 8b50fa6; run R31 on G31b, commit 613f3aa; run R20, commit 58974c2 |
 | utilization, routed | reported | 63.5% (821,453 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run R20 |
 | static IR drop, full-toggle shift | under 2% at 1.25 times the power | 1.533% on VDD and 1.083% on VSS at its own power, 1.92% and 1.35% at 1.25 times (worst VDD node in channel 3 at 1446.7, 711.1 um) | `make flow-shift-ir`, run R20 (maps `runs/ir_shift_vdd_r20.png`, `runs/ir_shift_vss_r20.png`) |
 | static IR drop, workload | under 1.6% at workload power | 0.378% on VDD, 0.404% on VSS at 192.2 mW (0.47% and 0.50% at 1.25 times) | sign-off `ir` and `power`, run R20 |
@@ -219,10 +221,13 @@ classes of the closure work:
    keep-out and the detailed-route stage shrinks them back to the pads: 7
    rows with 9 crossings in excess remain (G35b). That route's last
    incremental route stopped on 4 overflows, so the stage now routes every
-   net again when that happens and repairs once more (G35c); R35, the
-   detailed route of G35b, is the test of the change. Still to do: a
-   detailed route to its end, and spreading the cells of the channel west
-   of the half banks.
+   net again when that happens and repairs once more (G35c). With the
+   change the detailed routes end: R35 (on G35b) with 6 markers, R36 (on
+   G35c, the flow's route) with 9, both inside the default bound of 20 and
+   with databases. Still to do: an ECO round on R36 that clears the last
+   markers and repairs the 204 antenna nets, then the final database and
+   sign-off; the fallback's route leaves the antennas open (G35d, diodes
+   inside it, stopped on EST-0104 for want of a parasitics estimate).
 2. Timing repair. Repair of slew, setup and hold on global-route parasitics
    is in the flow (G20: setup -1.034 to +0.035 ns, hold to +0.061 ns fast,
    then -0.363 ns after the incremental route and diodes, all of it
