@@ -18,12 +18,42 @@ source $platform_dir/setRC.tcl
 # where the final stage, from its SPEF, read -0.820 ns and +0.075 ns on the same routes.
 # Each corner reads it with sign-off's scale (flow/corner_spef.tcl). The constraints
 # follow, since their port delays take the clock arrivals then in force.
+# Setup repair builds its buffer trees from the parasitics' source, and after read_spef
+# alone there is none: every buffering move failed (RSZ-0075) and run E43's repair ended
+# at -0.648 ns by resizing alone. Estimated from placement first and then overwritten by
+# the SPEF, the nets keep their extracted parasitics, and the nets that the repair changes
+# are estimated from placement (probe on R36: -1.440 to -0.114 ns, 86 buffers inserted).
+# The fillers go first, since removing them after the estimate leaves its state
+# inconsistent (EST-0104).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build/5_3_eco_routed.spef
+remove_fillers
+estimate_parasitics -placement
 read_corner_spefs $build/5_3_eco_routed.spef
 set ::clock_tree_built 1
 read_constraints constraints/sws_flow.sdc
+# Test-mode output hold
+# The flow SDC holds the outputs to test_clk's mean arrival over every register, which on
+# R36's routes is u_full1_port.place_after[1] (slow corner). Sign-off's capture mode took
+# u_ring_node.reg_addr[7], behind the ring tree's delay cells, and times that reference's
+# clock late (1.05) where the flow's timer takes it early (0.95): on R36's routes its
+# arrival at the slow corner was 4.068 ns in sign-off and 3.715 ns in the flow. Run F36
+# missed output hold at recon_out_data by 0.120 ns in capture (slow) and 0.026 ns in shift
+# (fast), where the flow read +0.123 ns. Against that register with a minimum delay of
+# -0.25 ns the flow reads -0.121 ns at the slow corner, as sign-off does (probe on R36).
+# The fast corner's difference is smaller, and the same figure there asks for repair on
+# 643 outputs (worst -0.191 ns), so it is set on the reconstruction outputs only, the
+# ones that sign-off found short. A flat 0.40 ns against the flow's own reference asked
+# for hold buffers on 773 endpoints and stopped at the buffer limit (RSZ-0060).
+set eco_capture_reference [get_pins {u_ring_node.reg_addr\[7\]$_DFFE_PN0P_/CLK}]
+if {[llength $eco_capture_reference] != 1} {
+  error "ECO: capture mode's output reference register not found"
+}
+set eco_recon_outputs [get_ports -filter "direction == output" recon_*]
+unset_output_delay -clock test_clk $eco_recon_outputs
+set_output_delay -clock test_clk -reference_pin $eco_capture_reference -min -0.25 -add_delay $eco_recon_outputs
+puts "ECO test-mode output hold: [llength $eco_recon_outputs] outputs against [sta::get_full_name $eco_capture_reference]"
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 file mkdir $build/reports
@@ -45,8 +75,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-remove_fillers
-
 # Pad rows
 # The global route must see the supply pad rows over the banks as the detailed router
 # will, as in flow/global_route.tcl. The routed database holds them at the pads, and
@@ -61,7 +89,7 @@ repair_design
 # The clock tree is not touched. Setup next, then hold with a small margin at both corners,
 # with the shortest delay cell only (see flow/cts.tcl).
 set ahead [lmap inst [$block getInsts] {$inst getName}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_pin_swap
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 report_slack "after setup and hold repair"
