@@ -728,3 +728,43 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 451 after pass 13 (R36: 356), not ended when landed
      - not read
      - `closure <closure.rst>`_
+   * - E44
+     - a4ea713 (11 threads), on R36
+     - ECO as E43; stopped in its global route once the setup repair was found unable to buffer
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - E45a
+     - flat -0.40 ns output hold against the flow's reference (12 threads), not committed
+     - ECO; stopped in hold repair at the buffer limit (RSZ-0060, 2,320 hold buffers)
+     - -0.126 after setup repair (flow view)
+     - -0.2
+     - -0.273 slow, -0.361 fast before repair (773 endpoints)
+     - not run
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - E45b
+     - capture's reference register at 0.0 ns (12 threads), not committed
+     - ECO; stopped in its global route once the reference was found timed early
+     - -0.126 after repair (flow view)
+     - -0.2
+     - +0.068 slow, +0.051 fast (reference not binding)
+     - not read
+     - not run
+     - not read
+     - `closure <closure.rst>`_
+   * - E45
+     - 2053e9f (12 threads), on R36
+     - ECO repair with buffering, reconstruction outputs held as in capture, global route of every net, diodes, detailed route (see the record)
+     - -0.126 after repair (flow view at sign-off's scale)
+     - -0.2
+     - +0.068 slow, +0.051 fast (reconstruction outputs held as in capture)
+     - see the record
+     - see the record
+     - not read
+     - `closure <closure.rst>`_
