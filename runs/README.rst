@@ -760,11 +760,11 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - `closure <closure.rst>`_
    * - E45
      - 2053e9f (12 threads), on R36
-     - ECO repair with buffering, reconstruction outputs held as in capture, global route of every net, diodes, detailed route (see the record)
+     - ECO repair with buffering, reconstruction outputs held as in capture; global route of every net stopped on overflow (GRT-0116)
      - -0.126 after repair (flow view at sign-off's scale)
      - -0.2
      - +0.068 slow, +0.051 fast (reconstruction outputs held as in capture)
-     - see the record
-     - see the record
+     - 613 after 50 passes, 371 of them at the east edge
+     - not run
      - not read
      - `closure <closure.rst>`_
