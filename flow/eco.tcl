@@ -1,14 +1,15 @@
 # Timing repair on the routed database
 #
-# Setup and hold are repaired on parasitics extracted from the detailed routes, and the
-# block is then routed again in the global route's guides, with the new and moved cells'
-# nets routed again globally. The flow's SDC holds the test-mode ports to their shift and
-# capture minimum delays, so the hold repair covers those modes' port paths as well.
+# Setup and hold are repaired on parasitics extracted from the detailed routes. The nets of
+# new, resized, moved and reconnected cells are then routed again, globally and in detail,
+# while every other net keeps its wires.
 source flow/load.tcl
 source flow/loadless.tcl
 source flow/clock_taps.tcl
 source flow/clock_fanout.tcl
 source flow/corner_spef.tcl
+source flow/router_wires.tcl
+source flow/route_markers.tcl
 read_db $build/5_2_route.odb
 source $platform_dir/setRC.tcl
 
@@ -54,11 +55,19 @@ proc report_slack {label} {
 
 report_slack "before repair"
 
-# Where each cell stood and what it was, to find the nets that the repair touches
+# Where each cell stood, what it was and what it connected, to find the nets that the
+# repair touches. Pin swaps and removed buffers change a cell's nets without moving it.
+proc instance_state {inst} {
+  set nets [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [instance_state $inst]
 }
 
 # Pad rows
@@ -66,7 +75,6 @@ foreach inst [$block getInsts] {
 # will, as in flow/global_route.tcl. The routed database holds them at the pads, and
 # without the router's keep-out the first pass of E41's detailed route counted 35,736 Metal5
 # shorts (R36: 4,565).
-source flow/route_markers.tcl
 puts "ECO pad rows widened by the keep-out: [open_pad_row_margins [expr {-[pad_row_margin]}]]"
 
 # Slew, load and fanout first: global routing lengthened some nets beyond their drivers
@@ -124,12 +132,20 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set now [instance_state $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
+    }
+  }
+  if {[dict exists $before $name]} {
+    foreach net_name [lindex [dict get $before $name] 3] {
+      set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net_name $net
+      }
     }
   }
 }
@@ -149,65 +165,38 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] touched nets, $destroyed wires removed"
 
-# Every net is routed again
-# The detailed router cannot take over its own routes: on R36's database it stopped on
-# DRT-1010 (non-orthogonal wires) at the jogs onto off-track bank pins and ports, which it
-# stores as points with an extension, and with those 3,925 nets rerouted its first pass
-# counted 1.1 million violations on a route of the same length (run E37). So every wire is
-# removed and the router routes the whole block again in the global route's guides.
-set removed_wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed_wires
-  }
-}
-puts "ECO: every net routed again ($removed_wires wires removed)"
-
-# Global route
-# Every net is routed again from the start, clock first, with the adjustments of
-# flow/global_route.tcl. An incremental route on the routed database changed the guides of
-# nets it had not touched: E42's detailed route then started from 108,915 violations
-# (36,332 Metal5 shorts) on 6.51 m of wire, where R36 started from 57,859 (4,565) on 5.71 m.
-source flow/clock_route.tcl
+# Global route of the touched nets
+# Only the touched nets get new guides. Every other net keeps its wires and the guides
+# that the routed database holds, since an incremental global route over the whole block
+# changed untouched nets' guides and started E42's detailed route from 108,915 markers.
 set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0.05}
-set congestion $build/reports/eco_route
-file delete -force $congestion
-file mkdir $congestion
-pin_access
-global_route_clock_first $congestion/5_1_congestion $adjustments \
-  -congestion_iterations 50 -allow_congestion -verbose
-
-# The diodes need a route that the router has loaded itself and parasitics estimated
-# from it (runs G26 and G35d), as in flow/global_route.tcl.
-estimate_parasitics -global_routing
-global_route -start_incremental
-end_incremental_route $congestion/5_1_congestion_loaded.rpt
-require_no_overflow $congestion
-
-# Antennas
-# Diodes go in on the global route, ahead of the detailed route, with the margin of
-# flow/global_route.tcl. A repair after the detailed route would need a second detailed
-# route that takes over the first one's wires, which the router cannot do (E37).
+foreach {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  grt::add_net_to_route $net
+  incr routed
+}
 set start [clock seconds]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
-puts "ECO antenna repair: [expr {[clock seconds] - $start}] s"
-
+global_route -allow_congestion -verbose
+puts "ECO global route of $routed nets: [expr {[clock seconds] - $start}] s"
+puts "ECO guides of untouched nets restored: [restore_router_guides $build/5_2_route.odb]"
 puts "ECO pad rows shrunk to the pads: [open_pad_row_margins [pad_row_margin]]"
+
+# Kept wires
+# extract_parasitics orders every wire (odb::orderWires), and the detailed router misreads
+# ordered wires: a turn onto an off-track pin's extended point reads as one diagonal run
+# (DRT-1010, run E37), vias after the first in a path take the wrong layer, and the patches
+# are dropped. The kept wires are copied back from the routed database as the router wrote
+# them, so the detailed route starts from R36's routes and only routes the touched nets.
+puts "ECO wires restored from the routed database: [restore_router_wires $build/5_2_route.odb]"
+
 set markers [route_counting_markers -output_drc $build/reports/5_3_eco_drc.rpt \
   -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1]
 puts "ECO detailed route: $markers markers"
-check_antennas -report_file $build/reports/5_3_antennas.rpt
 
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-check_supplies
-
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_corner_spefs $build/5_3_eco.spef
-report_slack "after repair"
-write_db $build/5_3_eco.odb
+check_antennas -report_file $build/reports/5_3_eco_antennas_routed.rpt
+write_db $build/5_3_eco_routed.odb

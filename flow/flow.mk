@@ -100,9 +100,13 @@ $(eval $(call stamp,5_2_route,$(FLOW_BUILD)/5_1_grt.odb flow/load.tcl flow/const
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_route.log flow/detail_route.tcl
 
-$(eval $(call stamp,5_3_eco,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/loadless.tcl flow/clock_taps.tcl flow/clock_fanout.tcl flow/eco.tcl flow/clock_route.tcl flow/route_markers.tcl $(FLOW_SDC)))
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
+$(eval $(call stamp,5_3_eco,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/loadless.tcl flow/clock_taps.tcl flow/clock_fanout.tcl flow/eco.tcl flow/route_markers.tcl flow/router_wires.tcl $(FLOW_SDC)))
+$(FLOW_BUILD)/5_3_eco_routed.odb: $(FLOW_BUILD)/5_3_eco.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
+
+$(eval $(call stamp,5_3_eco_antennas,$(FLOW_BUILD)/5_3_eco_routed.odb flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/route_markers.tcl flow/eco_antennas.tcl $(FLOW_SDC)))
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_antennas.hash
+	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco_antennas.log flow/eco_antennas.tcl
 
 $(eval $(call stamp,final,$(FLOW_BUILD)/5_3_eco.odb flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/final.tcl))
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash
