@@ -768,3 +768,43 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not run
      - not read
      - `closure <closure.rst>`_
+   * - E46
+     - 67a7d7c (12 threads), on R36
+     - ECO repair with buffering, global route of every net, diodes, detailed route; stopped in pass 14
+     - -0.126 after repair (flow view at sign-off's scale)
+     - -0.2
+     - +0.068 slow, +0.051 fast
+     - 0 in every route
+     - 386 after pass 13 (E43: 451)
+     - not read
+     - `closure <closure.rst>`_
+   * - X46
+     - R36's database, experiment, not committed as run
+     - detailed route of 50 removed nets on the kept wires, copied back after extraction
+     - not read
+     - not read
+     - not read
+     - not read
+     - 9 after pass 3 (R36's own)
+     - not read
+     - `closure <closure.rst>`_
+   * - E47a
+     - touched nets only (3 threads), not committed
+     - ECO repair, route of the touched nets; stopped after pass 2 on DRT-0206 (32 nets broken by pin swaps and removed buffers)
+     - -0.126 after repair (flow view)
+     - -0.2
+     - +0.068 slow, +0.051 fast
+     - 54 in the touched nets' global route
+     - 3,972 after pass 2
+     - not read
+     - `closure <closure.rst>`_
+   * - E47b
+     - 14a3778 without its antenna split (3 threads), on R36
+     - ECO repair, route of 3,873 touched nets on the kept wires, 20 passes in 50 minutes; antenna repair crashed (signal 11), no database
+     - -0.126 after repair (flow view)
+     - -0.2
+     - +0.068 slow, +0.051 fast
+     - not counted
+     - 4 after pass 20 (R36: 9); 193 antenna nets
+     - not read
+     - `closure <closure.rst>`_
