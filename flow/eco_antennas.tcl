@@ -7,6 +7,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
 
+# Diodes need free sites, and a routed database from the flow's own route holds fill.
+remove_fillers
+
 # Diodes
 # This runs in a session of its own. In the ECO's session the global router holds only the
 # touched nets, and repair_antennas crashed there (signal 11 in addDirtyNet, run E47b).
