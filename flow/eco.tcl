@@ -165,25 +165,32 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] touched nets, $destroyed wires removed"
 
-# Global route of the touched nets
-# Only the touched nets get new guides. Every other net keeps its wires and the guides
-# that the routed database holds, since an incremental global route over the whole block
-# changed untouched nets' guides and started E42's detailed route from 108,915 markers.
-set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0.05}
-foreach {layer adjustment} $adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set routed 0
+# Global route of every net
+# The touched nets take their guides from a global route of the whole block, in which
+# every net's demand counts. Routed alone among the kept wires, which the global router
+# counts as blockages (half of Metal2's capacity), they took detours: E48 had nets of
+# 0.5 pF and read setup -8.430 ns. Every untouched net gets its guides and wires back from
+# the routed database afterwards.
+set kept {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-  grt::add_net_to_route $net
-  incr routed
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  lappend kept [$net getName]
+  odb::dbWire_destroy $wire
 }
+source flow/clock_route.tcl
+set adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.05 TopMetal1 0.05}
+set congestion $build/reports/eco_route
+file delete -force $congestion
+file mkdir $congestion
+pin_access
 set start [clock seconds]
-global_route -allow_congestion -verbose
-puts "ECO global route of $routed nets: [expr {[clock seconds] - $start}] s"
-puts "ECO guides of untouched nets restored: [restore_router_guides $build/5_2_route.odb]"
+global_route_clock_first $congestion/5_1_congestion $adjustments \
+  -congestion_iterations 50 -allow_congestion -verbose
+puts "ECO global route: [expr {[clock seconds] - $start}] s"
+require_no_overflow $congestion
+puts "ECO guides of untouched nets restored: [restore_router_guides $build/5_2_route.odb $kept]"
 puts "ECO pad rows shrunk to the pads: [open_pad_row_margins [pad_row_margin]]"
 
 # Kept wires
@@ -192,7 +199,7 @@ puts "ECO pad rows shrunk to the pads: [open_pad_row_margins [pad_row_margin]]"
 # (DRT-1010, run E37), vias after the first in a path take the wrong layer, and the patches
 # are dropped. The kept wires are copied back from the routed database as the router wrote
 # them, so the detailed route starts from R36's routes and only routes the touched nets.
-puts "ECO wires restored from the routed database: [restore_router_wires $build/5_2_route.odb]"
+puts "ECO wires restored from the routed database: [restore_router_wires $build/5_2_route.odb $kept]"
 
 set markers [route_counting_markers -output_drc $build/reports/5_3_eco_drc.rpt \
   -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1]

@@ -95,21 +95,25 @@ proc copy_wire {source wire} {
   $encoder end
 }
 
-# Puts back the detailed router's own wires from the routed database at path on every net
-# that still has a wire, and returns how many it restored. Commands that order the wires
+# Puts back the detailed router's own wires from the routed database at path on the named
+# nets, and returns how many it restored. Commands that order the wires
 # (extract_parasitics runs odb::orderWires) leave an encoding that the router misreads
 # and drop the patches, so the kept wires are taken from the file, as the router wrote them.
-proc restore_router_wires {path} {
+proc restore_router_wires {path names} {
   set source_db [odb::dbDatabase_create]
   odb::read_db $source_db $path
   set source [[$source_db getChip] getBlock]
+  set block [ord::get_db_block]
   set restored 0
-  foreach net [[ord::get_db_block] getNets] {
+  foreach name $names {
+    set net [$block findNet $name]
+    set source_net [$source findNet $name]
+    if {$net eq "NULL" || $source_net eq "NULL" || [$source_net getWire] eq "NULL"} {
+      error "restore_router_wires: net $name has no wire in $path"
+    }
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} continue
-    set source_net [$source findNet [$net getName]]
-    if {$source_net eq "NULL" || [$source_net getWire] eq "NULL"} {
-      error "restore_router_wires: net [$net getName] has no wire in $path"
+    if {$wire eq "NULL"} {
+      set wire [odb::dbWire_create $net]
     }
     copy_wire [$source_net getWire] $wire
     $net setWireOrdered 0
@@ -119,19 +123,20 @@ proc restore_router_wires {path} {
   return $restored
 }
 
-# Puts back the global route's guides from the routed database at path on every net that
-# has a wire, and returns how many nets' guides it replaced. The global route of the ECO
+# Puts back the global route's guides from the routed database at path on the named nets,
+# and returns how many nets' guides it replaced. The global route of the ECO
 # saves guides for other nets too, and the changed guides of untouched nets started run
 # E42's detailed route from 108,915 markers.
-proc restore_router_guides {path} {
+proc restore_router_guides {path names} {
   set source_db [odb::dbDatabase_create]
   odb::read_db $source_db $path
   set source [[$source_db getChip] getBlock]
+  set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set replaced 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] eq "NULL" || [$net isSpecial]} continue
-    set source_net [$source findNet [$net getName]]
+  foreach name $names {
+    set net [$block findNet $name]
+    set source_net [$source findNet $name]
     $net clearGuides
     foreach guide [$source_net getGuides] {
       set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
