@@ -40,6 +40,9 @@ proc report_slack {label} {
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
 }
+# The database is written ahead of the extraction, which drops every patch of the wires
+# (run E48's sign-off: 14,068 Metal2 minimum-area faults).
+write_db $build/5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build/5_3_eco.spef
@@ -47,4 +50,3 @@ read_corner_spefs $build/5_3_eco.spef
 set ::clock_tree_built 1
 read_constraints constraints/sws_flow.sdc
 report_slack "after repair"
-write_db $build/5_3_eco.odb
