@@ -808,3 +808,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 4 after pass 20 (R36: 9); 193 antenna nets
      - not read
      - `closure <closure.rst>`_
+   * - E48
+     - 14a3778, antennas at d8eb7bc (14 threads), on R36
+     - ECO on the kept wires, antenna session, final stage, ``signoff run`` without the decks
+     - -8.430 (sign-off; touched nets detoured)
+     - -1605
+     - +0.041 fast (sign-off)
+     - 54 in the touched nets' global route
+     - 3 router markers; sign-off 18,470 minimum-area faults (patches dropped), 1 short; 2 antenna nets
+     - 838.0 (sign-off)
+     - `closure <closure.rst>`_
