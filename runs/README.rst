@@ -815,6 +815,6 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - -1605
      - +0.041 fast (sign-off)
      - 54 in the touched nets' global route
-     - 3 router markers; sign-off 18,470 minimum-area faults (patches dropped), 1 short; 2 antenna nets
+     - 3 router markers; sign-off 18,457 minimum-area faults (patches dropped), 1 short; 2 antenna nets
      - 838.0 (sign-off)
      - `closure <closure.rst>`_

@@ -34,20 +34,25 @@ limit at the slow corner, two clock buffers with a fanout of 32, and 204
 antenna nets. Clocks, IR drop, power, the grid, the gate-level simulations
 and equivalence pass.
 
-The ECO stage has run on R36's database for the first time (E37 to E43).
-Its first runs found faults that are now fixed. Timing read no wire
-parasitics after `extract_parasitics` until they were read back from SPEF.
-Sign-off scales the extracted capacitance by 1.12 at the slow corner and
-0.88 at the fast one, which the flow now does too, so that it reads
-sign-off's -1.440 ns. The detailed router cannot take over its own routes
-from a database (DRT-1010), and an incremental global route on that
-database changed the guides of untouched nets, so the ECO stage now routes
-every net again, globally from the start and then in detail, with antenna
-diodes put in on its global route. On E43 the repair took setup from
--1.440 to -0.648 ns (flow view at sign-off's scale), the global route ended
-without overflow, and the detailed route was at 451 markers after pass 13
-of 20 when this was written (R36: 356), so no signed-off or ECO'd final
-database exists yet (`runs/closure.rst`).
+The ECO stage has run on R36's database since E37. Its first runs found
+faults that are now fixed. Timing read no wire parasitics after
+`extract_parasitics` until they were read back from SPEF. Sign-off scales
+the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast
+one, which the flow now does too, so that it reads sign-off's -1.440 ns.
+The router's DRT-1010 on a routed database came from `extract_parasitics`,
+which reorders every wire into a form that the router misreads (X46). The
+ECO stage now copies the kept wires back from the routed database before
+its route and routes only the nets that the repair touched, which took 50
+minutes on 3 threads and ended with 4 markers (E47b; a full route of every
+net was at about 1,000 after 13 passes, E46). Setup repair could not buffer on the SPEF alone (no parasitics
+source, RSZ-0075); with parasitics estimated from placement underneath the
+SPEF it now does, and takes setup from -1.440 to -0.126 ns (TNS -0.2 ns,
+flow view at sign-off's scale; E43 reached -0.648 ns by resizing only).
+Holding the reconstruction outputs as capture mode does put 270 hold
+buffers at the crowded east edge and the global route overflowed (E45), so
+that hold stays open. E48 (commit 14a3778) runs that ECO stage on R36 with
+its antenna repair in a session of its own (E47b's crashed, signal 11);
+STATUS_E48
 
 ## Targets and results
 
@@ -230,12 +235,20 @@ clock-tree and global-route figures those of C31, G31b and G35c
 2. Timing repair. On F36 sign-off finds setup -1.440 ns in
    functional and BIST mode (a BIST compare path through fanout buffers with
    edges up to 1.25 ns, 779 endpoints), and output hold -0.120 ns in capture
-   (slow) and -0.026 ns in shift (fast) at `recon_out_data`; the flow's SDC
-   does not hold the outputs to the capture clock's arrival, so the ECO
-   stage does not repair those. The ECO stage now repairs on the routes'
-   SPEF at sign-off's capacitance scale; on E41 its design repair (475 slew
-   and 166 load violations) and setup repair, which only resized cells
-   since every buffering move failed (RSZ-0075), ended at -0.648 ns.
+   (slow) and -0.026 ns in shift (fast) at `recon_out_data`. Capture mode
+   holds the outputs to `u_ring_node.reg_addr[7]`, behind the ring tree's
+   delay cells, and sign-off times that reference clock late where the
+   flow's timer takes it early (4.068 against 3.715 ns on R36). Held to it
+   at -0.25 ns the flow reads sign-off's -0.121 ns, but the repair's 270
+   hold buffers beside the east edge's reconstruction stages overflowed the
+   global route (E45: 613 overflows), so the ECO stage leaves those outputs
+   to the flow SDC and this miss stays open; its cure belongs before
+   placement, where the stages have room. The ECO stage repairs on the
+   routes' SPEF at sign-off's capacitance scale, with parasitics estimated
+   from placement underneath so that setup repair can buffer (E41 to E43
+   only resized, RSZ-0075, and ended at -0.648 ns): design repair (475 slew
+   and 164 load violations) and setup repair end at -0.126 ns (TNS -0.2 ns)
+   on E46, flow view.
    `make flow-timing-final` now times the final database one corner a
    session, as sign-off does, and on F36 it reads sign-off's figures in every
    mode (with both corners in one session the scan modes' generated clocks
