@@ -22,8 +22,8 @@ registers stand in strips beside the bank pins (full banks orange, half
 banks pink), and the reconstruction bus's two stages at the west and east
 edges (aquamarine). `doc/layout_placed.png` is the placed block of run P16.
 
-**Status: not signed off.** The latest sign-off run is F36's (commit
-4d91265): R36, the flow's own detailed route of G35c (commit 8b50fa6),
+**Status: not signed off.** The best sign-off run is still F36's (commit
+4d91265; E48's, below, found new faults of the ECO stage): R36, the flow's own detailed route of G35c (commit 8b50fa6),
 taken straight to the final stage without the ECO stage. Against R20, the
 previous one, the route is nearly clean: 9 routing violations (R20: 4,279)
 and 3 LVS shorts (126). Still open there are setup -1.440 ns in functional
@@ -44,15 +44,22 @@ which reorders every wire into a form that the router misreads (X46). The
 ECO stage now copies the kept wires back from the routed database before
 its route and routes only the nets that the repair touched, which took 50
 minutes on 3 threads and ended with 4 markers (E47b; a full route of every
-net was at about 1,000 after 13 passes, E46). Setup repair could not buffer on the SPEF alone (no parasitics
-source, RSZ-0075); with parasitics estimated from placement underneath the
+net was at about 1,000 after 13 passes, E46). Setup repair could not
+buffer on the SPEF alone (no parasitics source, RSZ-0075); with parasitics estimated from placement underneath the
 SPEF it now does, and takes setup from -1.440 to -0.126 ns (TNS -0.2 ns,
 flow view at sign-off's scale; E43 reached -0.648 ns by resizing only).
 Holding the reconstruction outputs as capture mode does put 270 hold
 buffers at the crowded east edge and the global route overflowed (E45), so
-that hold stays open. E48 (commit 14a3778) runs that ECO stage on R36 with
-its antenna repair in a session of its own (E47b's crashed, signal 11);
-STATUS_E48
+that hold stays open. E48 (commit 14a3778) ran that ECO stage on R36 with
+its antenna repair in a session of its own (E47b's crashed, signal 11):
+3 router markers and 2 antenna nets, but sign-off read setup -8.430 ns,
+because the touched nets, routed globally among the kept wires that the
+global router counts as blockages, took long detours (up to 1.38 pF on a
+bank's read data), and 18,457 minimum-area faults, because the antenna
+session wrote its database after the extraction, which drops the wires'
+patches. Both are fixed in the stage (commits d3bc77f and d5b4ef8) and run
+E49 repeats it; its figures are not in this README yet
+(`runs/closure.rst`).
 
 ## Targets and results
 
