@@ -234,8 +234,12 @@ clock-tree and global-route figures those of C31, G31b and G35c
    change the detailed routes end: R35 (on G35b) with 6 markers, R36 (on
    G35c, the flow's route) with 9, both inside the default bound of 20 and
    with databases. R36 taken to sign-off without the ECO stage (F36) has 9 routing
-   violations and 3 LVS shorts; the ECO stage now routes the block again
-   after its repair (E43, not ended when landed). The fallback's route
+   violations and 3 LVS shorts. The ECO stage first routed the whole block
+   again after its repair (E43, E46: about 400 markers after 13 passes,
+   stopped), and now keeps every untouched net's wires, copied back from
+   the routed database because `extract_parasitics` reorders them into a
+   form the router misreads (X46), and routes only the touched nets: 4
+   markers after 20 passes in 36 to 50 minutes (E47b, E48). The fallback's route
    leaves the antennas open (G35d, diodes inside it, stopped on EST-0104
    for want of a parasitics estimate); the ECO stage's own diodes cover
    them.
@@ -288,7 +292,10 @@ clock-tree and global-route figures those of C31, G31b and G35c
    clock tree stage the split moved the global route to 74 overflows, G26).
    Neither has reached a sign-off run.
 4. Antennas. F36 has 204 nets over the ratio: G35c's fallback
-   routes every net again after the diodes. The ECO stage now puts diodes in
+   routes every net again after the diodes. On the kept wires the ECO
+   stage now repairs them after its detailed route, in a session of its
+   own (`flow/eco_antennas.tcl`): E48 went from 193 nets to 2 with 73
+   diodes in 12 s and a route on the kept wires with 3 markers. The ECO stage now puts diodes in
    on its own global route before routing the block again (E41: 302 nets at
    a 30% margin, 818 diodes in five iterations leaving 15, 1,034 s); a repair after
    the detailed route would need a second detailed route, which cannot
