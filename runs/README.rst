@@ -818,3 +818,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 3 router markers; sign-off 18,457 minimum-area faults (patches dropped), 1 short; 2 antenna nets
      - 838.0 (sign-off)
      - `closure <closure.rst>`_
+   * - E49
+     - d3bc77f, antennas at d5b4ef8 (12 threads), on R36
+     - ECO repair, global route of every net, untouched nets' guides and wires restored, detailed route; not ended when landed
+     - -0.126 after repair (flow view)
+     - -0.2
+     - +0.068 slow, +0.051 fast (flow view)
+     - 0
+     - 517 after pass 10 (E47b: 312)
+     - not read
+     - `closure <closure.rst>`_

@@ -57,9 +57,12 @@ because the touched nets, routed globally among the kept wires that the
 global router counts as blockages, took long detours (up to 1.38 pF on a
 bank's read data), and 18,457 minimum-area faults, because the antenna
 session wrote its database after the extraction, which drops the wires'
-patches. Both are fixed in the stage (commits d3bc77f and d5b4ef8) and run
-E49 repeats it; its figures are not in this README yet
-(`runs/closure.rst`).
+patches. The second is fixed (commit d5b4ef8). For the first, E49 took the
+touched nets' guides from a global route of every net (commit d3bc77f);
+those guides cross the kept wires, and its detailed route was at 517
+markers after pass 10, about ten minutes a pass, and had not ended when
+this was landed (`runs/closure.rst`). So no ECO'd database has a sign-off
+better than F36's yet.
 
 ## Targets and results
 
