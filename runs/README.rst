@@ -825,6 +825,6 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - -0.2
      - +0.068 slow, +0.051 fast (flow view)
      - 0
-     - 517 after pass 10 (E47b: 312)
+     - 413 after pass 11 (E47b: 213)
      - not read
      - `closure <closure.rst>`_

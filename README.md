@@ -59,8 +59,8 @@ bank's read data), and 18,457 minimum-area faults, because the antenna
 session wrote its database after the extraction, which drops the wires'
 patches. The second is fixed (commit d5b4ef8). For the first, E49 took the
 touched nets' guides from a global route of every net (commit d3bc77f);
-those guides cross the kept wires, and its detailed route was at 517
-markers after pass 10, about ten minutes a pass, and had not ended when
+those guides cross the kept wires, and its detailed route was at 413
+markers after pass 11, ten to twenty minutes a pass, and had not ended when
 this was landed (`runs/closure.rst`). So no ECO'd database has a sign-off
 better than F36's yet.
 
@@ -95,7 +95,7 @@ better than F36's yet.
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on run F36's final database |
 | hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | F36: abstract's 1,259 pins as in the database; 472 functional and 136 shift Liberty values at each of three corners within tolerance of flat timing; every net annotated in each corner's SPEF (289 driver pins with no net, the tree's dummy loads, are not nets) | `make handoff handoff-check` on run F36's final database |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 25 minutes in a clean clone with an empty HOME, 8 steps pass, at the lowest priority beside a 14-thread detailed route (13.3 minutes at 758e160 beside a lighter load) | `.ci/run` at commits 286cba0 and e36ca03 |
+| CI | about 20 minutes | 20 minutes in a clean clone with an empty HOME, 8 steps pass, on three cores beside a 12-thread detailed route (13.3 minutes at 758e160 beside a lighter load) | `.ci/run` at commits d8eb7bc and 862cbb2 |
 
 The mutant survivors: 7 changes only the diagnosis address, which the BIST
 fault test (`tests/run_bist_fault.sh`) catches but the testbench cannot,
