@@ -198,7 +198,8 @@ foreach net [$block getNets] {
 set congestion $build/reports/eco_route
 file delete -force $congestion
 file mkdir $congestion
-pin_access
+# No pin_access here: run on the kept wires, it left the detailed route reading 52 of them
+# as diagonal runs at off-track pins (DRT-1010, run E50a), as extraction's ordering did.
 set start [clock seconds]
 global_route -allow_congestion -verbose -congestion_iterations 5 \
   -congestion_report_file $congestion/5_3_eco_congestion.rpt
