@@ -3,6 +3,13 @@
 # Setup and hold are repaired on parasitics extracted from the detailed routes. The nets of
 # new, resized, moved and reconnected cells are then routed again, globally and in detail,
 # while every other net keeps its wires.
+#
+# The stage runs in rounds (flow/flow.mk), each on the database of the one before: ECO_IN
+# names the database it reads (5_2_route in the first round) and ECO_OUT the one it
+# writes (ECO_OUT_routed.odb, then flow/eco_antennas.tcl writes ECO_OUT.odb). A round's
+# repair estimates the nets that it changes from placement, and their routes then come out
+# longer: E50's repair read -0.126 ns and its routes -1.033 ns at sign-off; the next round
+# repairs on those routes.
 source flow/load.tcl
 source flow/loadless.tcl
 source flow/clock_taps.tcl
@@ -10,7 +17,11 @@ source flow/clock_fanout.tcl
 source flow/corner_spef.tcl
 source flow/router_wires.tcl
 source flow/route_markers.tcl
-read_db $build/5_2_route.odb
+source flow/macro_pins.tcl
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
+puts "ECO round: $eco_in to $eco_out"
+read_db $build/$eco_in.odb
 source $platform_dir/setRC.tcl
 
 # Parasitics
@@ -28,10 +39,10 @@ source $platform_dir/setRC.tcl
 # inconsistent (EST-0104).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/5_3_eco_routed.spef
+write_spef $build/${eco_out}_routed.spef
 remove_fillers
 estimate_parasitics -placement
-read_corner_spefs $build/5_3_eco_routed.spef
+read_corner_spefs $build/${eco_out}_routed.spef
 set ::clock_tree_built 1
 read_constraints constraints/sws_flow.sdc
 # Test-mode output hold
@@ -101,6 +112,11 @@ if {$removed > 0} {
   repair_design
 }
 
+# Bank pins (flow/macro_pins.tcl)
+puts "ECO buffers at bank pins: [buffer_macro_pins [macro_pin_violators] sg13g2_buf_4]"
+set left [llength [macro_pin_violators]]
+puts "ECO bank pins over a limit after their buffers: $left"
+
 # Clock fanout
 # The tree builder left one buffer driving all 32 registers below each of group 3's two
 # reconstruction stage gates (run R20's sign-off: fanout 32 against the Liberty limit of 8).
@@ -128,12 +144,26 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Touched nets: every net of a cell that is new, resized or moved, and every net without wires
+# Touched nets: every net of a cell that is new, resized or moved, both nets of each pin of
+# a cell that stayed but was reconnected (pin swaps, buffers put in or taken out; a bank
+# with one pin buffered keeps its other nets' wires), and every net without wires
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [instance_state $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $now 0 2]} {
+    foreach old [lindex [dict get $before $name] 3] new [lindex $now 3] {
+      if {$old eq $new} continue
+      foreach net_name [list $old $new] {
+        set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched $net_name $net
+        }
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -202,9 +232,9 @@ file mkdir $congestion
 # as diagonal runs at off-track pins (DRT-1010, run E50a), as extraction's ordering did.
 set start [clock seconds]
 global_route -allow_congestion -verbose -congestion_iterations 5 \
-  -congestion_report_file $congestion/5_3_eco_congestion.rpt
+  -congestion_report_file $congestion/${eco_out}_congestion.rpt
 puts "ECO global route of $routed touched nets: [expr {[clock seconds] - $start}] s"
-puts "ECO guides of untouched nets restored: [restore_router_guides $build/5_2_route.odb $kept]"
+puts "ECO guides of untouched nets restored: [restore_router_guides $build/$eco_in.odb $kept]"
 puts "ECO pad rows shrunk to the pads: [open_pad_row_margins [pad_row_margin]]"
 
 # Kept wires
@@ -213,11 +243,11 @@ puts "ECO pad rows shrunk to the pads: [open_pad_row_margins [pad_row_margin]]"
 # (DRT-1010, run E37), vias after the first in a path take the wrong layer, and the patches
 # are dropped. The kept wires are copied back from the routed database as the router wrote
 # them, so the detailed route starts from R36's routes and only routes the touched nets.
-puts "ECO wires restored from the routed database: [restore_router_wires $build/5_2_route.odb $kept]"
+puts "ECO wires restored from the routed database: [restore_router_wires $build/$eco_in.odb $kept]"
 
-set markers [route_counting_markers -output_drc $build/reports/5_3_eco_drc.rpt \
+set markers [route_counting_markers -output_drc $build/reports/${eco_out}_drc.rpt \
   -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1]
 puts "ECO detailed route: $markers markers"
 
-check_antennas -report_file $build/reports/5_3_eco_antennas_routed.rpt
-write_db $build/5_3_eco_routed.odb
+check_antennas -report_file $build/reports/${eco_out}_antennas_routed.rpt
+write_db $build/${eco_out}_routed.odb

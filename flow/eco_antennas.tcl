@@ -2,7 +2,8 @@
 source flow/load.tcl
 source flow/corner_spef.tcl
 source flow/route_markers.tcl
-read_db $build/5_3_eco_routed.odb
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
+read_db $build/${eco_out}_routed.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
@@ -15,17 +16,17 @@ remove_fillers
 # touched nets, and repair_antennas crashed there (signal 11 in addDirtyNet, run E47b).
 # No parasitics are extracted ahead of the route, since extraction reorders the wires
 # into a form the detailed router misreads (flow/router_wires.tcl).
-set antennas [check_antennas -report_file $build/reports/5_3_antennas_first.rpt]
+set antennas [check_antennas -report_file $build/reports/${eco_out}_antennas_first.rpt]
 puts "ECO antenna nets after the detailed route: $antennas"
 if {$antennas > 0} {
   set start [clock seconds]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
   puts "ECO antenna repair: [expr {[clock seconds] - $start}] s"
-  set markers [route_counting_markers -output_drc $build/reports/5_3_eco_drc_antennas.rpt \
+  set markers [route_counting_markers -output_drc $build/reports/${eco_out}_drc_antennas.rpt \
     -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1]
   puts "ECO detailed route after the diodes: $markers markers"
 }
-check_antennas -report_file $build/reports/5_3_antennas.rpt
+check_antennas -report_file $build/reports/${eco_out}_antennas.rpt
 
 # Fill
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
@@ -42,11 +43,11 @@ proc report_slack {label} {
 }
 # The database is written ahead of the extraction, which drops every patch of the wires
 # (run E48's sign-off: 14,068 Metal2 minimum-area faults).
-write_db $build/5_3_eco.odb
+write_db $build/$eco_out.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_corner_spefs $build/5_3_eco.spef
+write_spef $build/$eco_out.spef
+read_corner_spefs $build/$eco_out.spef
 set ::clock_tree_built 1
 read_constraints constraints/sws_flow.sdc
 report_slack "after repair"

@@ -1,7 +1,8 @@
 # Final database, netlist and timing on extracted parasitics
 source flow/load.tcl
 source flow/corner_spef.tcl
-read_db $build/5_3_eco.odb
+# The last ECO round's database (flow/flow.mk)
+read_db $build/[expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_5_eco"}].odb
 source $platform_dir/setRC.tcl
 
 # The Metal5 and TopMetal1 obstructions of flow/global_route.tcl steer only the routers.

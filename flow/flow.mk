@@ -29,7 +29,7 @@ floorplan: $(FLOW_BUILD)/2_4_pdn.odb
 place: $(FLOW_BUILD)/3_5_place_dp.odb
 cts: $(FLOW_BUILD)/4_1_cts.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-eco: $(FLOW_BUILD)/5_3_eco.odb
+eco: $(FLOW_BUILD)/$(FLOW_ECO_LAST).odb
 final: $(FLOW_BUILD)/final.gds
 
 # CI: placed database, its checks, the checks' own faults and the early sign-off
@@ -100,17 +100,36 @@ $(eval $(call stamp,5_2_route,$(FLOW_BUILD)/5_1_grt.odb flow/load.tcl flow/const
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_route.log flow/detail_route.tcl
 
-$(eval $(call stamp,5_3_eco,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/loadless.tcl flow/clock_taps.tcl flow/clock_fanout.tcl flow/eco.tcl flow/route_markers.tcl flow/router_wires.tcl $(FLOW_SDC)))
-$(FLOW_BUILD)/5_3_eco_routed.odb: $(FLOW_BUILD)/5_3_eco.hash
-	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
+# ECO rounds
+# Each round repairs on the routes of the round before and routes only what it changed
+# (flow/eco.tcl), then repairs antennas in a session of its own (flow/eco_antennas.tcl).
+# A round's repair estimates its own changes from placement, so each round's routes read
+# worse than its repair did (run E50: -0.126 ns at the repair, -1.033 ns at sign-off), and
+# the next round repairs on those routes.
+FLOW_ECO_INPUTS := flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/loadless.tcl \
+	flow/clock_taps.tcl flow/clock_fanout.tcl flow/eco.tcl flow/route_markers.tcl flow/router_wires.tcl \
+	flow/macro_pins.tcl $(FLOW_SDC)
+FLOW_ECO_ANTENNA_INPUTS := flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/route_markers.tcl \
+	flow/eco_antennas.tcl $(FLOW_SDC)
+FLOW_ECO_LAST := 5_5_eco
 
-$(eval $(call stamp,5_3_eco_antennas,$(FLOW_BUILD)/5_3_eco_routed.odb flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/route_markers.tcl flow/eco_antennas.tcl $(FLOW_SDC)))
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_antennas.hash
-	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_3_eco_antennas.log flow/eco_antennas.tcl
+# $(call eco_round,IN,OUT): the round that reads IN.odb and writes OUT.odb
+define eco_round
+$(call stamp,$(2),$(FLOW_BUILD)/$(1).odb $(FLOW_ECO_INPUTS))
+$(FLOW_BUILD)/$(2)_routed.odb: $(FLOW_BUILD)/$(2).hash
+	ECO_IN=$(1) ECO_OUT=$(2) $$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/$(2).log flow/eco.tcl
 
-$(eval $(call stamp,final,$(FLOW_BUILD)/5_3_eco.odb flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/final.tcl))
+$(call stamp,$(2)_antennas,$(FLOW_BUILD)/$(2)_routed.odb $(FLOW_ECO_ANTENNA_INPUTS))
+$(FLOW_BUILD)/$(2).odb: $(FLOW_BUILD)/$(2)_antennas.hash
+	ECO_OUT=$(2) $$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/$(2)_antennas.log flow/eco_antennas.tcl
+endef
+$(eval $(call eco_round,5_2_route,5_3_eco))
+$(eval $(call eco_round,5_3_eco,5_4_eco))
+$(eval $(call eco_round,5_4_eco,5_5_eco))
+
+$(eval $(call stamp,final,$(FLOW_BUILD)/$(FLOW_ECO_LAST).odb flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/final.tcl))
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash
-	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/final.log flow/final.tcl
+	ECO_OUT=$(FLOW_ECO_LAST) $(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/final.log flow/final.tcl
 
 # GDS
 # KLayout reads the LEFs named in its technology file relative to the DEF's folder.
