@@ -91,6 +91,11 @@ puts "ECO pad rows widened by the keep-out: [open_pad_row_margins [expr {-[pad_r
 # Slew, load and fanout first: global routing lengthened some nets beyond their drivers
 # (run G11: an inv_1 on 0.59 pF with a 3.6 ns edge).
 repair_design
+# Bank pins (flow/macro_pins.tcl), ahead of setup repair, which then sees their buffers'
+# delay. E53a put them in after it: its repair read -0.196 ns and its routes -1.127 ns,
+# against E52's -0.646 ns on the same repair without them.
+puts "ECO buffers at bank pins: [buffer_macro_pins [macro_pin_violators] sg13g2_buf_4]"
+puts "ECO bank pins over a limit after their buffers: [llength [macro_pin_violators]]"
 # The clock tree is not touched. Setup next, then hold with a small margin at both corners,
 # with the shortest delay cell only (see flow/cts.tcl).
 set ahead [lmap inst [$block getInsts] {$inst getName}]
@@ -111,11 +116,6 @@ puts "ECO: setup and hold repair removed $removed cells"
 if {$removed > 0} {
   repair_design
 }
-
-# Bank pins (flow/macro_pins.tcl)
-puts "ECO buffers at bank pins: [buffer_macro_pins [macro_pin_violators] sg13g2_buf_4]"
-set left [llength [macro_pin_violators]]
-puts "ECO bank pins over a limit after their buffers: $left"
 
 # Clock fanout
 # The tree builder left one buffer driving all 32 registers below each of group 3's two
