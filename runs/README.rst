@@ -828,3 +828,83 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 413 after pass 11 (E47b: 213)
      - not read
      - `closure <closure.rst>`_
+   * - P50
+     - 39fde00's parent, probes not committed (4 threads each), on R36 and E48
+     - global routes of E48's 3,201 touched nets on its kept wires, with each setting of adjustment and congestion passes; incremental route over R36's stored guides
+     - not timed
+     - not timed
+     - not timed
+     - 151 at no adjustment and 5 passes (E48's setting: 169)
+     - not routed
+     - not read
+     - `closure <closure.rst>`_
+   * - E50a
+     - d30e608 (14 threads), on R36
+     - ECO repair and the touched nets' global route (11 s, 132 overflows); the detailed route stopped on DRT-1010 at 52 kept wires
+     - -0.126 after repair (flow view)
+     - -0.2
+     - +0.068 slow, +0.051 fast (flow view)
+     - 132
+     - stopped
+     - not read
+     - `closure <closure.rst>`_
+   * - E50
+     - 39fde00 (8 threads), on R36
+     - ECO round on R36: repair, route of 3,873 touched nets on the kept wires (23 minutes), antenna session, final stage, ``signoff run`` without the decks (DRC stopped when E52 superseded it)
+     - -1.033 (sign-off)
+     - -113.2
+     - met in every mode (sign-off; capture output hold +0.222 ns slow)
+     - 132 in the touched nets' global route
+     - 2 router markers; sign-off 2 shorts (routing and LVS); 1 antenna net
+     - 837.8 (sign-off)
+     - `closure <closure.rst>`_
+   * - E51
+     - d30e608 with capture mode's output hold reference (7 threads), on R36
+     - as E50 with the reconstruction outputs held to capture mode's reference; stopped after pass 11 of the detailed route (407 markers), not needed once E50 passed output hold
+     - -0.126 after repair (flow view)
+     - -0.2
+     - +0.068 slow, +0.051 fast (flow view, capture reference)
+     - not read
+     - 407 after pass 11
+     - not read
+     - `closure <closure.rst>`_
+   * - E52
+     - 39fde00 (8 threads), on E50
+     - second ECO round: repair on E50's routes, route of 1,195 touched nets, antenna session, final stage, ``signoff run`` (decks apart)
+     - -0.646 (sign-off)
+     - -62.5
+     - met in every mode (sign-off)
+     - 59 in the touched nets' global route
+     - 0 router markers after pass 16; sign-off routing and LVS clean; 2 antenna nets
+     - 840.0 (sign-off)
+     - `closure <closure.rst>`_
+   * - E53a
+     - fdc394a (7 threads), on E50
+     - second ECO round with buffers at the bank pins after setup repair (112), 960 touched nets; antenna session; stopped before sign-off
+     - -1.127 (flow view after the antenna session)
+     - -131.3
+     - +0.123 slow, +0.048 fast (flow view)
+     - not read
+     - 10 router markers after pass 20, 0 after the antenna session
+     - not read
+     - `closure <closure.rst>`_
+   * - E54
+     - fdc394a (8 threads), on E52
+     - third ECO round with the bank-pin buffers after setup repair (108), 476 touched nets, antenna session, final stage, ``signoff run`` (stopped after ``power``; LVS clean)
+     - -0.732 (sign-off)
+     - -95.5
+     - +0.122 slow, +0.051 fast (flow view)
+     - 5 in the touched nets' global route
+     - 0 router markers after pass 13; no antenna net; LVS clean
+     - not read
+     - `closure <closure.rst>`_
+   * - E55
+     - 0f6e3bc (7 threads), on E52
+     - third ECO round with the bank-pin buffers ahead of setup repair (108), 533 touched nets, antenna session, final stage, own checks, ``signoff run`` (decks still running when landed)
+     - -0.560 (sign-off)
+     - -63.4
+     - met in every mode (sign-off; worst +0.032 ns, capture, slow)
+     - 7 in the touched nets' global route
+     - 0 router markers after pass 11; sign-off routing, LVS and antennas clean; 8 slew and 2 load pins at SRAM pins
+     - 842.0 (sign-off)
+     - `closure <closure.rst>`_
