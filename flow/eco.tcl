@@ -96,6 +96,8 @@ repair_design
 # against E52's -0.646 ns on the same repair without them.
 puts "ECO buffers at bank pins: [buffer_macro_pins [macro_pin_violators] sg13g2_buf_4]"
 puts "ECO bank pins over a limit after their buffers: [llength [macro_pin_violators]]"
+# Drivers that design repair left over the slew limit on long routes (flow/macro_pins.tcl)
+puts "ECO buffers beside slow drivers: [buffer_slow_nets [slow_nets] sg13g2_buf_4]"
 # The clock tree is not touched. Setup next, then hold with a small margin at both corners,
 # with the shortest delay cell only (see flow/cts.tcl).
 set ahead [lmap inst [$block getInsts] {$inst getName}]

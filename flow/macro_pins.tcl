@@ -2,7 +2,7 @@
 #
 # The SRAM views give their outputs no max_capacitance, only tables up to 64 fF, and
 # their inputs a max_transition of 0.595 ns. repair_design sees both limits but leaves
-# most of these pins over them: on run E52's routed database it found 79 capacitance
+# most of these pins over them: in run E52, on E50's routes, it found 79 capacitance
 # violations, and 73 were left after the repair, all at bank pins (a bank's A_DOUT driving
 # a register 330 um away across its pair's channel, 108.4 fF on run E50). Each such pin
 # gets a buffer of its own just outside the bank: an output drives the buffer, which drives
@@ -99,6 +99,69 @@ proc buffer_macro_pins {violators cell} {
     insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
       -location [outside_macro [lindex $iterms 0]] \
       -buffer_name eco_macro_in_$inserted -net_name eco_macro_in_net_$inserted
+    incr inserted
+  }
+  return $inserted
+}
+
+# Drivers over the flow's slew limit
+# repair_design also leaves cells over the flow SDC's 1 ns slew limit on long routed nets
+# when it has no larger cell of the kind: on E52 and E54 the worst setup path went through
+# an o21ai_1 (the only size) on 85 fF with a 1.30 ns edge, 1.05 ns of cell delay. Each such
+# net gets a buffer beside its driver, ahead of setup repair (E56: 22 buffers, -0.507 ns
+# after the round against E55's -0.560 ns without them). Clock nets, and nets driven by a
+# port or a bank, are left alone.
+
+# Nets whose driver, or any load, breaks the max_slew limit in the current timing.
+proc slow_nets {} {
+  global build
+  set report $build/reports/slow_net_checks.txt
+  report_check_types -max_slew -violators -no_line_splits > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)\s*$} $line -> pin]} {
+      error "slow_nets: unparsed line in $report: $line"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+# Puts a buffer of cell beside the driver of each net that is not a clock net and is driven
+# by a standard cell, and returns how many it inserted.
+proc buffer_slow_nets {nets cell} {
+  set clock_nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set clock_nets [[$iterm getNet] getName] 1
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  foreach net $nets {
+    if {[dict exists $clock_nets [$net getName]] || [$net getBTermCount] > 0} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+    lassign [$driver getAvgXY] ok x y
+    if {!$ok} continue
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_slow_$inserted -net_name eco_slow_net_$inserted
     incr inserted
   }
   return $inserted
