@@ -171,7 +171,7 @@ measured from its taps to its cells. The chip's grid adds its own drop from
 the pads to the taps, so the chip's budget for the total must leave room for
 both.
 
-On run F36 (not signed off) the figures are these, with the taps held ideal:
+On run E56 (not signed off) the figures are these, with the taps held ideal:
 
 .. list-table::
    :header-rows: 1
@@ -182,19 +182,19 @@ On run F36 (not signed off) the figures are these, with the taps held ideal:
      - block's drop, VDD and VSS
      - at 1.25 times the power
    * - functional workload (typical corner)
-     - 192.9 mW
+     - 193.5 mW
      - 161 mA
-     - 0.380% and 0.413%
+     - 0.382% and 0.414%
      - 0.48% and 0.52%
    * - full-toggle scan shift
-     - 330 mW
-     - 275 mA
-     - 1.042% and 1.100%
-     - 1.30% and 1.38%
+     - 331 mW
+     - 276 mA
+     - 1.033% and 1.200%
+     - 1.29% and 1.50%
 
 So for the workload the chip's grid may drop up to about 1.5% from the pads
 to the taps at 1.25 times the power before the total reaches 2%, and in full
-toggle shift about 0.6%.
+toggle shift about 0.5%.
 
 SRAM macros
 -----------
@@ -235,12 +235,13 @@ extraction of the final database with the capacitance scaled as sign-off
 scales it (1.12 at the slow corner, 0.88 at the fast one, the typical
 corner as extracted).
 
-The views built last come from run F36, R36's route taken to the final
-stage without the ECO stage. It is not signed off: sign-off finds setup
--1.440 ns in functional mode at the slow corner, output hold misses in the
-scan modes, 9 routing violations and 204 antenna nets. The views show the
-block's form, pins and timing but are not fit to close a top against. On
-them ``make handoff-check`` found all 1,259 pins as in the database, no
+The views built last come from run E56, R36's route taken through three
+rounds of the ECO stage to the final stage. It is not signed off: sign-off
+finds setup -0.507 ns in functional and BIST mode at the slow corner and 8
+SRAM pins just over their slew or load limits; routing, antennas, LVS and
+hold in every mode pass, and the DRC decks had not ended on it. The views
+show the block's form, pins and timing but are not fit to close a top
+against. On them ``make handoff-check`` found all 1,259 pins as in the database, no
 Liberty value beyond 5% or 20 ps of the flat timing (472 functional and 136
 shift values at each of the three corners), and every net annotated.
 

@@ -10,10 +10,11 @@ BIST, a register ring node and 16 scan chains on four staggered shift clocks.
 
 ![routed block](doc/layout_routed.png)
 
-The picture is the routed block of run F36 (R36's detailed route, flow
-commit 8b50fa6, final stage at 4d91265), drawn by `flow/layout_image.py`
-with the detailed router's 9 open markers in white; fill cells are left
-out. The full and half banks stand upright in
+The picture is the routed block of run E56 (the third ECO round, at commit
+17ba859, on the routes of E52 and E50, which go back to R36's detailed
+route at flow commit 8b50fa6), drawn by `flow/layout_image.py`; fill cells
+are left out and the router left no marker. The full and half banks stand
+upright in
 five back-to-back pairs, each pair the even-row and the odd-row bank of one
 position, with channels between them that carry the buses north and south.
 The read ports sit in the north band, and the fill, decimators, BIST, ring
@@ -22,47 +23,35 @@ registers stand in strips beside the bank pins (full banks orange, half
 banks pink), and the reconstruction bus's two stages at the west and east
 edges (aquamarine). `doc/layout_placed.png` is the placed block of run P16.
 
-**Status: not signed off.** The best sign-off run is still F36's (commit
-4d91265; E48's, below, found new faults of the ECO stage): R36, the flow's own detailed route of G35c (commit 8b50fa6),
-taken straight to the final stage without the ECO stage. Against R20, the
-previous one, the route is nearly clean: 9 routing violations (R20: 4,279)
-and 3 LVS shorts (126). Still open there are setup -1.440 ns in functional
-and BIST mode at the slow corner (779 endpoints, a BIST compare path through
-a chain of fanout buffers), output hold in capture (-0.120 ns, slow) and
-shift (-0.026 ns, fast), 75 pins over the slew limit and 164 over the load
-limit at the slow corner, two clock buffers with a fanout of 32, and 204
-antenna nets. Clocks, IR drop, power, the grid, the gate-level simulations
-and equivalence pass.
+**Status: not signed off.** The best sign-off run is E56's
+(`runs/closure.rst`): R36's detailed route (flow commit 8b50fa6) taken
+through three rounds of the ECO stage, E50 and E52 at commit 39fde00 and
+E56 at 17ba859, and the final stage. Against F36 (R36 without the ECO
+stage) routing went from 9 violations and 5 shorts to none, LVS from 3
+shorts to none, antennas from 204 nets to none, output hold from -0.120 ns
+(capture) to met in every mode, setup from -1.440 ns (779 endpoints) to
+-0.507 ns (280 endpoints, TNS -39.2 ns), and the slew and load misses from
+75 and 164 pins to 4 and 4 (SRAM pins just over their limits). Still open:
+that setup miss in functional and BIST mode at the slow corner (within the
+half port, from one request register to another), the 8 SRAM pins, and
+the DRC decks on E56 (still running when this was landed; F36's were
+clean). Clocks, IR drop, power, the grid, the gate-level simulations,
+equivalence, the hand-off views' check and every own check pass on E56.
 
-The ECO stage has run on R36's database since E37. Its first runs found
-faults that are now fixed. Timing read no wire parasitics after
-`extract_parasitics` until they were read back from SPEF. Sign-off scales
-the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast
-one, which the flow now does too, so that it reads sign-off's -1.440 ns.
-The router's DRT-1010 on a routed database came from `extract_parasitics`,
-which reorders every wire into a form that the router misreads (X46). The
-ECO stage now copies the kept wires back from the routed database before
-its route and routes only the nets that the repair touched, which took 50
-minutes on 3 threads and ended with 4 markers (E47b; a full route of every
-net was at about 1,000 after 13 passes, E46). Setup repair could not
-buffer on the SPEF alone (no parasitics source, RSZ-0075); with parasitics estimated from placement underneath the
-SPEF it now does, and takes setup from -1.440 to -0.126 ns (TNS -0.2 ns,
-flow view at sign-off's scale; E43 reached -0.648 ns by resizing only).
-Holding the reconstruction outputs as capture mode does put 270 hold
-buffers at the crowded east edge and the global route overflowed (E45), so
-that hold stays open. E48 (commit 14a3778) ran that ECO stage on R36 with
-its antenna repair in a session of its own (E47b's crashed, signal 11):
-3 router markers and 2 antenna nets, but sign-off read setup -8.430 ns,
-because the touched nets, routed globally among the kept wires that the
-global router counts as blockages, took long detours (up to 1.38 pF on a
-bank's read data), and 18,457 minimum-area faults, because the antenna
-session wrote its database after the extraction, which drops the wires'
-patches. The second is fixed (commit d5b4ef8). For the first, E49 took the
-touched nets' guides from a global route of every net (commit d3bc77f);
-those guides cross the kept wires, and its detailed route was at 413
-markers after pass 11, ten to twenty minutes a pass, and had not ended when
-this was landed (`runs/closure.rst`). So no ECO'd database has a sign-off
-better than F36's yet.
+The ECO stage repairs on the extracted routes, then routes only the nets
+that the repair touched, globally on the kept wires with no layer
+adjustment and five congestion passes (probe P50: the stage's adjustments
+on top of the kept wires had sent E48's nets on detours, -8.430 ns), and in
+detail on the kept wires copied back from the routed database (X46). Each
+round's repair reads about -0.2 ns on parasitics estimated for the nets it
+changes, and its routes read worse (E50 -1.033 ns, E52 -0.646 ns, E56
+-0.507 ns), so `make` runs three rounds (`flow/flow.mk`); a fourth (E57)
+repaired to +0.052 ns and routed to -0.565 ns. The committed stage buffers
+the SRAM pins that design repair leaves over their limits, and the drivers
+that it leaves over the flow's slew limit, ahead of setup repair
+(`flow/macro_pins.tcl`) in every round; E50 and E52 ran without those
+buffers, so `make` from a clean checkout has not produced E56's database
+as such (see Open, item 8).
 
 ## Targets and results
 
@@ -80,22 +69,22 @@ better than F36's yet.
 | placed timing, all modes | met | setup -0.254 ns (TNS -1.688, func, slow) in the flow's view; global placement 1 minute | run P19, commit 9a6e106 |
 | timing after the clock tree | met | setup -0.713 ns at one endpoint, hold +0.039 ns, 900 hold buffers (flow's view, both corners; C19 at 8 threads on the old machine: +0.089 ns) | run C31, commit 8c1f4af at 14 threads |
 | macros' clock ahead of bank registers | about 0.8 ns | 0.55 to 1.02 ns (slow), 0.19 to 0.53 ns (fast) | `make flow-clocks`, run C10 rebuilt at commit 1af77af |
-| clock insertion and skew | port registers within 0.5 ns of their clock's mean, edges under 150 ps | every clock item of sign-off passes on the routed block (41 items); after the tree `core_clk` port registers +0.473 ns, `test_clk` -0.158 ns, ring tree within 0.068 ns, slowest edge 0.167 ns at a macro `A_CLK` (slow) | sign-off `clocks`, run R20; `flow/report_clocks.tcl` on C19 |
-| hold buffers | under 10% of cell area | 1,695 buffers, 26,046 um², 3.14% of 829,691 um² | `flow/check_hold_area.tcl`, run F36 |
+| clock insertion and skew | port registers within 0.5 ns of their clock's mean, edges under 150 ps | every clock item of sign-off passes on E56 (41 items; `core_clk` port registers within 0.361 ns of their mean at the slow corner, clock-pin edges at most 100 ps at typical); after the tree `core_clk` port registers +0.473 ns, `test_clk` -0.158 ns, ring tree within 0.068 ns, slowest edge 0.167 ns at a macro `A_CLK` (slow) | sign-off `clocks`, run E56; `flow/report_clocks.tcl` on C19 |
+| hold buffers | under 10% of cell area | 1,731 buffers, 26,556 um², 3.15% of 842,375 um² (F36: 1,695, 3.14%) | `flow/check_hold_area.tcl`, run E56 |
 | global route | no overflow | G35c: 0 overflows in every route that stands (the last incremental route stopped on 4 and every net was routed again), 36 bank rows with 64 crossings in excess (G35b: 7 and 9; G33 before the pad-row change: 71 and 158), setup -0.055 ns and 218 antenna nets at the end (estimated); G31b: 0 overflows in every route, the incremental ones after repair and diodes included, with the supply pad rows and TopMetal1 closed over the banks (G32 on the 8-thread placement: overflow left after the diodes) | runs G35b and G35c, commit 8b50fa6; run G31b, commit 613f3aa |
 | timing after global routing and repair | met | setup +0.003 ns, hold +0.140 ns slow and +0.050 ns fast, estimated; 394 antenna diodes, then 8 antenna nets after the second repair | run G31b, commit 613f3aa |
-| detailed route | no violation | 9 routing violations (5 shorts) and 3 LVS shorts at sign-off on F36 (R36 without ECO); 9 router markers after the 21 passes of R36 on G35c, the flow's route (4 Metal2, 2 Metal3, 3 Metal5 shorts; 204 antenna nets, repair not run); 6 after R35's on G35b; 970 router markers after pass 13 of R31 (stopped, no database; R28: 1,825 after pass 11); after pass 5 about 3,600 of its 7,624 were Metal5 shorts over the banks and about 3,000 Metal2 faults in the channels (R20: 9,565 after its antenna round; 11 antenna nets at sign-off) | sign-off, run F36; runs R36 on G35c and R35 on G35b, commit 8b50fa6; run R31 on G31b, commit 613f3aa; run R20, commit 58974c2 |
-| utilization, routed | reported | 63.7% (829,691 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run F36 |
-| static IR drop, full-toggle shift | under 2% at 1.25 times the power | 1.042% on VDD and 1.100% on VSS at its own power (330 mW), 1.30% and 1.38% at 1.25 times (worst VSS node at 974.2, 502.7 um) | `make flow-shift-ir`, run F36 (maps `runs/ir_shift_vdd_f36.png`, `runs/ir_shift_vss_f36.png`); R20: 1.533% and 1.083% |
-| static IR drop, workload | under 1.6% at workload power | 0.380% on VDD, 0.413% on VSS at 192.9 mW (0.48% and 0.52% at 1.25 times) | sign-off `ir` and `power`, run F36 |
-| shift edges of two groups | at least 8 ns apart | 8.260 ns (slow), 9.197 ns (fast), with wire parasitics at sign-off's scale (R20's 8.795 and 9.297 ns were read without wire parasitics) | `flow/check_shift_edges.tcl`, run F36 |
-| timing in all four modes, routed, every corner | met | setup -1.440 ns (func and bist, slow; a BIST compare path, 779 endpoints), output hold -0.120 ns (capture, slow) and -0.026 ns (shift, fast); all else met; no ECO stage | sign-off `slack`, run F36 (miss); R20: setup -2.376 ns |
-| scan shift, capture and shift on the final netlist | every chain | 70 of 70 checks pass, all 16 chains | `tests/run_scan_shift.sh` on the final database, run F36 |
-| four-state simulation after reset | no control output unknown | 38 of 38 checks pass | `tests/run_four_state.sh` on the final database, run F36 |
-| memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on run F36's final database |
-| hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | F36: abstract's 1,259 pins as in the database; 472 functional and 136 shift Liberty values at each of three corners within tolerance of flat timing; every net annotated in each corner's SPEF (289 driver pins with no net, the tree's dummy loads, are not nets) | `make handoff handoff-check` on run F36's final database |
+| detailed route | no violation | none at sign-off on E56 (routing rules, shorts, opens and LVS clean; the router's last route, E56's, ended with 0 markers after pass 11 and 0 after its antenna diodes); F36 (R36 without the ECO stage): 9 routing violations, 5 shorts, 3 LVS shorts; R36, the flow's own route of G35c, 9 router markers after 21 passes (R20: 4,279 at sign-off) | sign-off `routing` and `lvs`, run E56; runs F36, R36 (commit 8b50fa6) and R20 |
+| utilization, routed | reported | 64.2% (842,375 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run E56 |
+| static IR drop, full-toggle shift | under 2% at 1.25 times the power | 1.033% on VDD and 1.200% on VSS at its own power (331 mW), 1.29% and 1.50% at 1.25 times (worst VSS node at 922.6, 820.3 um) | `make flow-shift-ir`, run E56 (maps `runs/ir_shift_vdd_e56.png`, `runs/ir_shift_vss_e56.png`); F36: 1.042% and 1.100% |
+| static IR drop, workload | under 1.6% at workload power | 0.382% on VDD, 0.414% on VSS at 193.5 mW (0.48% and 0.52% at 1.25 times) | sign-off `ir` and `power`, run E56 |
+| shift edges of two groups | at least 8 ns apart | 8.358 ns (slow), 9.228 ns (fast), with wire parasitics at sign-off's scale | `flow/check_shift_edges.tcl`, run E56 |
+| timing in all four modes, routed, every corner | met | setup -0.507 ns (func and bist, slow; 280 endpoints, TNS -39.2 ns), hold met in every mode (worst +0.034 ns, capture, slow); all else met (F36: setup -1.440 ns, output hold -0.120 ns) | sign-off `slack`, run E56 (miss) |
+| scan shift, capture and shift on the final netlist | every chain | 70 of 70 checks pass, all 16 chains | `tests/run_scan_shift.sh` on the final database, run E56 |
+| four-state simulation after reset | no control output unknown | 38 of 38 checks pass | `tests/run_four_state.sh` on the final database, run E56 |
+| memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on run E56's final database |
+| hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | E56: abstract's 1,259 pins as in the database; 472 functional and 136 shift Liberty values at each of three corners within tolerance of flat timing; every net annotated in each corner's SPEF (289 driver pins with no net, the tree's dummy loads, are not nets) | `make handoff handoff-check` on run E56's final database |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 20 minutes in a clean clone with an empty HOME, 8 steps pass, on three cores beside a 12-thread detailed route (13.3 minutes at 758e160 beside a lighter load) | `.ci/run` at commits d8eb7bc and 862cbb2 |
+| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 33 minutes on three cores beside two ECO rounds and three sign-off runs (20 minutes at 862cbb2 beside one route) | `.ci/run` at commit 0f6e3bc |
 
 The mutant survivors: 7 changes only the diagnosis address, which the BIST
 fault test (`tests/run_bist_fault.sh`) catches but the testbench cannot,
@@ -164,189 +153,96 @@ Metal5 in a global route, by where they come from.
 
 ## Open
 
-Routed figures are those of run F36 (R36's route at commit 8b50fa6, final
-stage and sign-off at 4d91265, no ECO stage) where they are given, else of
-run R20 (flow commit 58974c2). Placement figures are those of run P19,
-clock-tree and global-route figures those of C31, G31b and G35c
-(`runs/closure.rst`). By the classes of the closure work:
+Routed figures are those of run E56 (three ECO rounds on R36's route,
+`runs/closure.rst`) where they are given, else of run F36 (R36 without the
+ECO stage) or R20. Placement figures are those of run P19, clock-tree and
+global-route figures those of C31, G31b and G35c. By the classes of the
+closure work:
 
-1. Routability. The Metal5 crossings of R12's global route were tabled by
-   source against the tracks that the supply stacks leave; anchoring the
-   registers, ties and reconstruction stages removed a third of them (runs
-   P13 to P16). The grid now keeps the stacks over the upright banks on every
-   fourth stripe with 1.46 um pads (85% of the tracks clear, 70% before):
-   global routing fell from 438 overflows (G18) to 8 (G19), and to none with
-   50 congestion passes (G20, commit 09c5a64). The first detailed route on
-   it (R20) fell to 5,251 markers in seven passes and ended at 9,565 after
-   the antenna diodes' second route, 7,213 of them Metal5 shorts over the
-   banks in rows at the supply pads. Global routing lets a net keep a track
-   past a pad in the gcells beside the strap, which the detailed router
-   cannot do over a bank: the route with no overflow still promises too
-   much there, as R12's did. The flow's global route now closes each pad
-   row across its bank on Metal5, and on G20's input it then ends with 80
-   overflows (experiment G22), over the middle pairs near their pin edges.
-   The next placement change has to take those crossings off the middle
-   pairs and give the east edge channel room (design review W5: the router
-   took reconstruction outputs over F7 on TopMetal1 and Metal5). The flow's
-   own stage reads the same 80 (G23, commit 6469968); with the pads counted
-   this way, a Metal5 reserve of 0.05 in place of 0.1 ends with none
-   (experiment G24, repair left out), the candidate for the next detailed
-   route. No detailed route has run with the closed pad rows. Larger Metal2 and Metal3
-   reserves gave 734 overflows (G21). A Metal5 reserve over the banks as a
-   whole gave 2,653 to 7,964 with the old stacks (G15a to G16e). The
-   reconstruction hop has +4.044 ns of setup at the slow corner on R20's
-   final database (flow's view; +4.317 ns estimated at global routing). The floorplan change was reviewed
-   against the specification (design review W1 to W7). With the Metal5
-   reserve at 0.05 the flow's global route has no overflow on C19 (G28,
-   commit 5f00c33); a small change of the clock tree moved it to 74 (G26;
-   neither no reserve, G27a, nor obstructions cut at the pads, G27b, cured
-   that), so the route is near its edge at the supply stack columns. R28,
-   the detailed route of G28, was at 1,825 markers after pass 11 (stopped
-   in pass 12, no database); after pass 5 about 5,000 were Metal5 shorts
-   between signal nets over the banks. TopMetal1 is now closed over the
-   banks, and antennas are repaired at global routing with diodes only,
-   since the router's jumpers corrupted its usage counts (G31: 689% on
-   Metal4 after them), which may also explain the GRT-0115 warnings of G28
-   and G30. On the rebuilt placement P31 every global route of G31b ends
-   without overflow (setup +0.003 ns, hold +0.050 ns fast, estimated).
-   Its detailed route R31 followed R28's course (70,353 markers after pass
-   0, 7,624 after pass 5, 970 after pass 13, about a third fewer a pass
-   from pass 9 on, at 20 to 40 minutes a pass) and was stopped in pass 14
-   without a database; about 3,600 of its markers after pass 5 were Metal5 shorts
-   over the banks at the TopMetal1 track positions, and about 2,000 Metal2
-   markers crowd the channel west of the half banks (`runs/r31_markers_pass5.png`).
-   With Metal5 held to its own direction (R31u, experiment) the Metal5
-   shorts fell to about 500, but the channels' Metal2 and Metal4 took
-   their place (9,963 markers after pass 5 against 7,624), so the flow
-   does not use it. The router draws a Metal5 wrong-way step only on the
-   track positions of TopMetal1, two layers up, which is where those shorts
-   lie. Running the router pass by pass (`flow/route_schedule.tcl`) with its
-   repair passes on regions wide enough to hold a bank crossing (17 and 24
-   cells against 7) made passes three to five times slower for no fewer
-   markers (R33 from pass 3, R34 from pass 10), so the flow keeps the
-   router's own table. The cause that was found instead is in the global
-   route's count: on G33, 71 rows of global-route cells over the banks carry
-   158 Metal5 crossings more than the detailed router has tracks there
-   (`flow/report_bank_rows.tcl`), since the supply pad rows' obstructions
-   were counted by their height while the detailed router also loses
-   0.31 um beside each. The flow's global route now sees the rows with that
-   keep-out and the detailed-route stage shrinks them back to the pads: 7
-   rows with 9 crossings in excess remain (G35b). That route's last
-   incremental route stopped on 4 overflows, so the stage now routes every
-   net again when that happens and repairs once more (G35c). With the
-   change the detailed routes end: R35 (on G35b) with 6 markers, R36 (on
-   G35c, the flow's route) with 9, both inside the default bound of 20 and
-   with databases. R36 taken to sign-off without the ECO stage (F36) has 9 routing
-   violations and 3 LVS shorts. The ECO stage first routed the whole block
-   again after its repair (E43, E46: about 400 markers after 13 passes,
-   stopped), and now keeps every untouched net's wires, copied back from
-   the routed database because `extract_parasitics` reorders them into a
-   form the router misreads (X46), and routes only the touched nets: 4
-   markers after 20 passes in 36 to 50 minutes (E47b, E48). The fallback's route
-   leaves the antennas open (G35d, diodes inside it, stopped on EST-0104
-   for want of a parasitics estimate); the ECO stage's own diodes cover
-   them.
-2. Timing repair. On F36 sign-off finds setup -1.440 ns in
-   functional and BIST mode (a BIST compare path through fanout buffers with
-   edges up to 1.25 ns, 779 endpoints), and output hold -0.120 ns in capture
-   (slow) and -0.026 ns in shift (fast) at `recon_out_data`. Capture mode
-   holds the outputs to `u_ring_node.reg_addr[7]`, behind the ring tree's
-   delay cells, and sign-off times that reference clock late where the
-   flow's timer takes it early (4.068 against 3.715 ns on R36). Held to it
-   at -0.25 ns the flow reads sign-off's -0.121 ns, but the repair's 270
-   hold buffers beside the east edge's reconstruction stages overflowed the
-   global route (E45: 613 overflows), so the ECO stage leaves those outputs
-   to the flow SDC and this miss stays open; its cure belongs before
-   placement, where the stages have room. The ECO stage repairs on the
-   routes' SPEF at sign-off's capacitance scale, with parasitics estimated
-   from placement underneath so that setup repair can buffer (E41 to E43
-   only resized, RSZ-0075, and ended at -0.648 ns): design repair (475 slew
-   and 164 load violations) and setup repair end at -0.126 ns (TNS -0.2 ns)
-   on E46, flow view.
-   `make flow-timing-final` now times the final database one corner a
-   session, as sign-off does, and on F36 it reads sign-off's figures in every
-   mode (with both corners in one session the scan modes' generated clocks
-   mixed them: hold -2.069 ns in capture). Before F36: Repair of slew, setup and hold on global-route parasitics
-   is in the flow (G20: setup -1.034 to +0.035 ns, hold to +0.061 ns fast,
-   then -0.363 ns after the incremental route and diodes, all of it
-   recovery through a chain of `buf_1` reset buffers). The flow's SDC holds
-   the test-mode ports to their shift and capture minimum delays, and
-   `make flow-timing-final` reports every mode at each corner. The ECO stage
-   did not run on R20: each of its detailed routes would rerun the router's
-   whole pass schedule over 9,565 markers. On R20 sign-off finds hold met
-   in every mode at every corner (R12: -0.463 ns in shift) and no recovery
-   miss, and setup -2.376 ns on an SRAM read path and -0.194 ns at an
-   output (R12: -4.148 ns).
-3. Electrical. On F36 sign-off finds 75 pins over the slew
-   limit and 164 over the load limit at the slow corner (SRAM data pins on
-   long nets, 144.3 fF worst) and the two clock buffers with a fanout of
-   32, none of which the ECO stage had repaired (it did not run). Before: Tie cells stand beside their macro pins. After repair at
-   global routing the flow's view still had 26 pins over its 1 ns slew
-   limit (2.01 ns worst, gates driven by SRAM read data). Sign-off on R20
-   finds 101 pins over the slew limit and 205 over the load limit at the
-   slow corner (R12: 441 and 431), most on SRAM read-data nets whose routes
-   detour round open markers (187.1 fF worst against 64), and two clock
-   buffers of the reconstruction stages' gated clocks with a fanout of 32
-   against 8. The ECO stage, which repairs them on extracted parasitics,
-   did not run. The flow now repairs slew, load and fanout again after the
-   diodes and after setup repair (G28: left at global routing one SRAM
-   output at 0.07 pF against 0.06 and the two clock nets), and the ECO stage
-   splits clock nets over the fanout limit (`flow/clock_fanout.tcl`; in the
-   clock tree stage the split moved the global route to 74 overflows, G26).
-   Neither has reached a sign-off run.
-4. Antennas. F36 has 204 nets over the ratio: G35c's fallback
-   routes every net again after the diodes. On the kept wires the ECO
-   stage now repairs them after its detailed route, in a session of its
-   own (`flow/eco_antennas.tcl`): E48 went from 193 nets to 2 with 73
-   diodes in 12 s and a route on the kept wires with 3 markers. The ECO stage now puts diodes in
-   on its own global route before routing the block again (E41: 302 nets at
-   a 30% margin, 818 diodes in five iterations leaving 15, 1,034 s); a repair after
-   the detailed route would need a second detailed route, which cannot
-   take over the first one's wires. Before: Diodes after global routing (G20: 114 in three rounds, 69 s,
-   one net left) and after detailed routing (R20: 125 nets, repaired to 11,
-   but the second detailed route took 50 minutes and raised the markers
-   from 5,251 to 9,565); sign-off finds 11 nets over the ratio (R12: 621).
-   The flow repairs at global routing with a 30% margin and no longer
-   after detailed routing (G28: 152 diodes and 266
-   jumpers, 13 nets left after the second repair).
-5. Clocks. The clock-tree script delays the scan frame sequencer's branch
-   and the ring root to the core mean and buffers every clock pin with an
-   edge over 120 ps. On C19: `core_clk` port registers +0.473 ns from their
-   mean at the slow corner (limit 0.5), `test_clk` ones -0.158 ns (shift),
-   the ring tree within 0.068 ns, the slowest edge 0.167 ns at a macro's
-   `A_CLK`, 956 hold buffers. On R20's routed block every clock item of
-   sign-off passes (41 items: port registers near their mean in every mode,
-   edges, the tree), so this class is fixed and its pending row is gone.
-6. Power grid. The first TopMetal2 strap overlapped the south VSS pins (a
-   VDD-VSS short and the 60 TopVia2 faults) and the VSS straps fell into the
-   banks' pin-edge halos; both are fixed (`runs/power_grid.rst`). The stacks
-   over the upright banks are now on every fourth stripe (34 a net on a
-   256x64 bank, 16 and 20 on a 256x32). IR figures of R20 are in the
-   targets table. Metal5 straps in the bands were weighed and not added
-   (3.5% less resistance, 75 to 105 tracks a band).
-7. DRC and LVS. On F36 the kit's DRC decks find no violation
-   (`signoff run --only drc,lvs`, 9,904 s at two cores; metal density not
-   checked, since sign-off's decks leave it out by default), so the DRC
-   pending row is gone; LVS finds 3 shorts (VSS with two signal nets, two
-   signal pairs), all at R36's router markers. Before: On R20 the kit's decks (`signoff run --only drc,lvs`, 2
-   hours) find 217 DRC violations, all metal width and spacing at the
-   router's open markers (Metal2 107, Metal5 81), and none of R12's 60
-   TopVia2 faults at the supply pins, so the grid's share is gone; LVS
-   finds 126 shorts from the same markers, VDD with VSS among them through
-   signal nets (R12: 315 and 77). Metal density was not checked: sign-off's
-   decks leave it out by default.
-8. `make signoff` runs the flow, the own checks, the hand-off views and the
-   whole sign-off, and exits non-zero on any miss. With the ECO stage
-   routing the block again it now takes two detailed routes (about three
-   hours each on 10 to 14 threads) besides the rest. On F36 the own checks
-   were run one by one as `make signoff` runs them: hold-buffer area,
-   shift edges, utilization, shift IR, chains (after the chain check was
-   taught to follow delay cells), scan shift (70 of 70), four-state (38 of
-   38), BIST through the ring (96 of 96) and the hand-off views and their
-   check all pass. It has not been run from
-   a clean checkout: the flow alone takes about three and a half hours to
-   the final database (detailed routing 144 minutes on 14 threads in R20),
-   and the decks about two more.
+1. Routability: fixed on E56 (sign-off routing and LVS clean, 0 router
+   markers). The Metal5 crossings over the upright banks were tabled by
+   source and cut by anchoring registers and stages (P13 to P16), the
+   supply stacks over the banks thinned to every fourth stripe (G19, G20),
+   and the global route made to see the supply pad rows with the detailed
+   router's keep-out (G35b); R36, the flow's own detailed route, then ended
+   with 9 markers inside the default 20 passes. The ECO stage could not take
+   over a routed database until the cause of DRT-1010 was found:
+   `extract_parasitics` reorders every wire into a form the router misreads
+   (X46), so the kept wires are copied back from the routed database. It
+   routes only the nets that its repair touched. Globally, with the kept
+   wires as blockages and the global-route stage's adjustments on top, they
+   detoured (E48, -8.430 ns); from a route of every net they crossed the
+   kept wires and the detailed route did not converge (E49); with no
+   adjustment and five congestion passes (probe P50) each round took 21 to
+   28 minutes on 7 or 8 threads, repair included, and ended with 2, 0 and 0
+   markers (E50, E52, E56), inside the router's default 20 passes.
+   `pin_access` on the kept wires brought DRT-1010 back (E50a) and is not
+   run. The floorplan change was reviewed against the specification
+   (design review W1 to W7, `doc/design_review.rst`).
+2. Timing repair: open, setup -0.507 ns in functional and BIST mode at the
+   slow corner on E56 (280 endpoints, TNS -39.2 ns; F36: -1.440 ns, 779).
+   Repair of slew, setup and hold on global-route parasitics is in the flow
+   (G20, G31b), and the ECO stage repairs on the extracted routes at
+   sign-off's capacitance scale, with parasitics estimated from placement
+   under the SPEF so that setup repair can buffer (RSZ-0075 otherwise).
+   Each round's repair reads about -0.2 ns (it stops at a quarter bank's
+   `ren_q` with 19 endpoints left) and its routes read worse, 0.9 ns in E50
+   and 0.3 to 0.45 ns in E52, E55 and E56, on nets that the estimate makes
+   shorter than their routes (an `o21ai_1`, the kit's only size, on 85 fF
+   with a 1.30 ns edge on E52 and E54). Attempts: a second and third round
+   (E52: -0.646 ns), the bank-pin buffers after setup repair (E53a, E54:
+   -1.127 and -0.732 ns) and before it (E55: -0.560 ns), buffers beside
+   drivers over the flow's slew limit (E56: -0.507 ns, TNS -39.2 ns), and a
+   fourth round on E56 (E57: +0.052 ns at its repair, -0.565 ns routed), so
+   the estimate of the changed nets, not the number of rounds, is what
+   limits the stage. Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
+   `recon_out_data`, whose group-3 stages' gated clock drove 32 registers
+   from one buffer, a net that the ECO stage splits); holding those outputs
+   to capture mode's reference in the ECO stage (E45, E51) is no longer
+   done. `make flow-timing-final` times each mode one corner a session and
+   reads sign-off's figures.
+3. Electrical: open, 4 SRAM data pins over their 0.5952 ns slew limit
+   (0.5999 ns worst) and 4 SRAM outputs over the 64 fF of their tables
+   (70.16 fF worst) at the slow corner on E56 (F36: 75 and 164; E52 without
+   the bank-pin buffers: 78 and 70). Design repair sees these limits but
+   leaves the banks' own pins; the ECO stage buffers each one
+   (`flow/macro_pins.tcl`), and the 8 left sit just over their limits.
+   The two clock buffers with a fanout of 32 are split by the ECO stage
+   (`flow/clock_fanout.tcl`); sign-off's fanout items pass.
+4. Antennas: fixed on E56 (sign-off `antenna` finds no net; F36: 204).
+   Each ECO round repairs them after its detailed route in a session of
+   its own (`flow/eco_antennas.tcl`: 5 to 11 nets, diodes in 8 to 21 s, a
+   route on the kept wires, 0 markers), and writes its database before the
+   extraction, which drops the wires' patches (E48: 18,457 minimum-area
+   faults).
+5. Clocks: fixed. Every clock item of sign-off passes on E56 (41 items;
+   `core_clk` port registers within 0.361 ns of their mean at the slow
+   corner, clock-pin edges at most 100 ps at typical). The clock-tree
+   script delays the scan frame sequencer's branch and the ring root to the
+   core mean and buffers every clock pin with an edge over 120 ps.
+6. Power grid and IR drop: fixed. Full-toggle shift drops 1.033% on VDD and
+   1.200% on VSS at its own power on E56 (1.29% and 1.50% at 1.25 times,
+   maps in `runs/`), the workload 0.38% and 0.41%. The TopVia2 faults and
+   the straps in the banks' halos were fixed (`runs/power_grid.rst`);
+   Metal5 straps in the bands were weighed and not added (3.5% less
+   resistance for 75 to 105 tracks a band).
+7. DRC and LVS: LVS clean on E56 (and on E52, E54 and E55). The kit's DRC
+   decks were clean on F36 (9,904 s at two cores) and were still running on
+   E56 when this was landed; E56 changed only the nets that the ECO rounds
+   touched. Metal density was not checked: sign-off's decks leave it out
+   by default.
+8. `make signoff` runs the flow, the three ECO rounds, the own checks, the
+   hand-off views and the whole sign-off, and exits non-zero on any miss.
+   It has not been run from a clean checkout: the flow to R36's route takes
+   about eight hours (detailed routing about four on 14 threads), longer
+   than one working session, so the stages' databases must carry over
+   between sessions in `build/`. E56's database came from R36 through E50
+   and E52 at commit 39fde00 (no bank-pin buffers) and E56 at 17ba859, so
+   the committed rounds have not produced it as such. On E56 the own checks
+   were run one by one as `make signoff` runs them: hold-buffer area, shift
+   edges, utilization, shift IR, chains, scan shift (70 of 70), four-state
+   (38 of 38), BIST through the ring (96 of 96), and the hand-off views
+   with their check; all pass.
 9. CI takes about 23 minutes in a clean clone (it took 60 to 75): global
    placement's timing-driven passes took 36 of its 37 minutes, and with the
    anchors they are no longer needed. Every check that CI made stays in it.
