@@ -84,7 +84,7 @@ as such (see Open, item 8).
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on run E56's final database |
 | hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | E56: abstract's 1,259 pins as in the database; 472 functional and 136 shift Liberty values at each of three corners within tolerance of flat timing; every net annotated in each corner's SPEF (289 driver pins with no net, the tree's dummy loads, are not nets) | `make handoff handoff-check` on run E56's final database |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 33 minutes on three cores beside two ECO rounds and three sign-off runs (20 minutes at 862cbb2 beside one route) | `.ci/run` at commit 0f6e3bc |
+| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 27 minutes on three cores beside two ECO rounds and three sign-off runs (20 minutes at 862cbb2 beside one route) | `.ci/run` at commit 0f6e3bc |
 
 The mutant survivors: 7 changes only the diagnosis address, which the BIST
 fault test (`tests/run_bist_fault.sh`) catches but the testbench cannot,
