@@ -910,12 +910,12 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - `closure <closure.rst>`_
    * - E56
      - 17ba859 (8 threads), on E52
-     - third ECO round with bank-pin buffers and 22 buffers beside slow drivers ahead of setup repair, 533 touched nets, antenna session, final stage, own checks, hand-off views, ``signoff run`` (decks still running when landed)
+     - third ECO round with bank-pin buffers and 22 buffers beside slow drivers ahead of setup repair, 533 touched nets, antenna session, final stage, own checks, hand-off views, ``signoff run`` with the decks
      - -0.507 (sign-off)
      - -39.2
      - met in every mode (sign-off; worst +0.034 ns, capture, slow)
      - 52 in the touched nets' global route
-     - 0 router markers after pass 11; sign-off routing, LVS and antennas clean; 4 slew and 4 load pins at SRAM pins
+     - 0 router markers after pass 11; sign-off routing, DRC, LVS and antennas clean; 4 slew and 4 load pins at SRAM pins
      - 842.4 (sign-off)
      - `closure <closure.rst>`_
    * - E57

@@ -31,11 +31,10 @@ stage) routing went from 9 violations and 5 shorts to none, LVS from 3
 shorts to none, antennas from 204 nets to none, output hold from -0.120 ns
 (capture) to met in every mode, setup from -1.440 ns (779 endpoints) to
 -0.507 ns (280 endpoints, TNS -39.2 ns), and the slew and load misses from
-75 and 164 pins to 4 and 4 (SRAM pins just over their limits). Still open:
-that setup miss in functional and BIST mode at the slow corner (within the
-half port, from one request register to another), the 8 SRAM pins, and
-the DRC decks on E56 (still running when this was landed; F36's were
-clean). Clocks, IR drop, power, the grid, the gate-level simulations,
+75 and 164 pins to 4 and 4 (SRAM pins just over their limits). The kit's DRC decks
+find no violation on E56 either. Still open: that setup miss in functional
+and BIST mode at the slow corner (within the half port, from one request
+register to another) and the 8 SRAM pins. Clocks, IR drop, power, the grid, the gate-level simulations,
 equivalence, the hand-off views' check and every own check pass on E56.
 
 The ECO stage repairs on the extracted routes, then routes only the nets
@@ -84,7 +83,7 @@ as such (see Open, item 8).
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on run E56's final database |
 | hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | E56: abstract's 1,259 pins as in the database; 472 functional and 136 shift Liberty values at each of three corners within tolerance of flat timing; every net annotated in each corner's SPEF (289 driver pins with no net, the tree's dummy loads, are not nets) | `make handoff handoff-check` on run E56's final database |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 27 minutes on three cores beside two ECO rounds and three sign-off runs (20 minutes at 862cbb2 beside one route) | `.ci/run` at commit 0f6e3bc |
+| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 11 minutes on four cores beside one DRC run (27 minutes at 0f6e3bc on three cores beside two ECO rounds) | `.ci/run` at commits 4c77b87 and 0f6e3bc |
 
 The mutant survivors: 7 changes only the diagnosis address, which the BIST
 fault test (`tests/run_bist_fault.sh`) catches but the testbench cannot,
@@ -226,10 +225,9 @@ closure work:
    the straps in the banks' halos were fixed (`runs/power_grid.rst`);
    Metal5 straps in the bands were weighed and not added (3.5% less
    resistance for 75 to 105 tracks a band).
-7. DRC and LVS: LVS clean on E56 (and on E52, E54 and E55). The kit's DRC
-   decks were clean on F36 (9,904 s at two cores) and were still running on
-   E56 when this was landed; E56 changed only the nets that the ECO rounds
-   touched. Metal density was not checked: sign-off's decks leave it out
+7. DRC and LVS: fixed on E56. The kit's DRC decks find no violation
+   (`signoff run --only drc`, 3,073 s at four cores; F36 was clean too) and
+   LVS no short (also on E52, E54 and E55). Metal density was not checked: sign-off's decks leave it out
    by default.
 8. `make signoff` runs the flow, the three ECO rounds, the own checks, the
    hand-off views and the whole sign-off, and exits non-zero on any miss.
