@@ -239,7 +239,7 @@ The views built last come from run E56, R36's route taken through three
 rounds of the ECO stage to the final stage. It is not signed off: sign-off
 finds setup -0.507 ns in functional and BIST mode at the slow corner and 8
 SRAM pins just over their slew or load limits; routing, antennas, LVS and
-hold in every mode pass, and the DRC decks had not ended on it. The views
+hold in every mode pass, and the kit's DRC decks find no violation. The views
 show the block's form, pins and timing but are not fit to close a top
 against. On them ``make handoff-check`` found all 1,259 pins as in the database, no
 Liberty value beyond 5% or 20 ps of the flat timing (472 functional and 136
