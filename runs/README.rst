@@ -928,3 +928,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 0 router markers after pass 14, 0 after the antenna session
      - not read
      - `closure <closure.rst>`_
+   * - E58
+     - e119ca3 with setup margin 0.4 ns, not committed (14 threads), on E56
+     - fourth ECO round with setup repair's margin at 0.4 ns: repair to -0.160 ns (flow view), 846 touched nets, antenna session, final stage; sign-off stopped
+     - -0.806 (flow view, final stage)
+     - -126.9
+     - +0.124 slow, +0.044 fast (flow view)
+     - not read
+     - 0 router markers after pass 9, 0 after the antenna session
+     - not read
+     - `closure <closure.rst>`_

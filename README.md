@@ -192,9 +192,10 @@ closure work:
    (E52: -0.646 ns), the bank-pin buffers after setup repair (E53a, E54:
    -1.127 and -0.732 ns) and before it (E55: -0.560 ns), buffers beside
    drivers over the flow's slew limit (E56: -0.507 ns, TNS -39.2 ns), and a
-   fourth round on E56 (E57: +0.052 ns at its repair, -0.565 ns routed), so
-   the estimate of the changed nets, not the number of rounds, is what
-   limits the stage. Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
+   fourth round on E56 (E57: +0.052 ns at its repair, -0.565 ns routed),
+   and a fourth with setup repair's margin at 0.4 ns (E58: 846 touched
+   nets, -0.806 ns routed), so the estimate of the changed nets, not the
+   number of rounds or the margin, is what limits the stage. Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
    `recon_out_data`, whose group-3 stages' gated clock drove 32 registers
    from one buffer, a net that the ECO stage splits); holding those outputs
    to capture mode's reference in the ECO stage (E45, E51) is no longer
