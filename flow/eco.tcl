@@ -40,7 +40,11 @@ source $platform_dir/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build/${eco_out}_routed.spef
+# The nets that the repair changes are estimated with the wire RC scaled to the extraction
+# (flow/corner_spef.tcl, probe P60): with the platform's values, E57's repair read +0.052 ns
+# and its routes -0.565 ns.
 remove_fillers
+set_corner_wire_rc
 estimate_parasitics -placement
 read_corner_spefs $build/${eco_out}_routed.spef
 set ::clock_tree_built 1
@@ -94,7 +98,9 @@ repair_design
 # Bank pins (flow/macro_pins.tcl), ahead of setup repair, which then sees their buffers'
 # delay. E53a put them in after it: its repair read -0.196 ns and its routes -1.127 ns,
 # against E52's -0.646 ns on the same repair without them.
-puts "ECO buffers at bank pins: [buffer_macro_pins [macro_pin_violators] sg13g2_buf_4]"
+# Pins within 5% of a limit are buffered too, since routes come out longer than the
+# estimate (flow/macro_pins.tcl).
+puts "ECO buffers at bank pins: [buffer_macro_pins [macro_pin_violators 0.05] sg13g2_buf_4]"
 puts "ECO bank pins over a limit after their buffers: [llength [macro_pin_violators]]"
 # Drivers that design repair left over the slew limit on long routes (flow/macro_pins.tcl)
 puts "ECO buffers beside slow drivers: [buffer_slow_nets [slow_nets] sg13g2_buf_4]"
@@ -236,6 +242,19 @@ set start [clock seconds]
 global_route -allow_congestion -verbose -congestion_iterations 5 \
   -congestion_report_file $congestion/${eco_out}_congestion.rpt
 puts "ECO global route of $routed touched nets: [expr {[clock seconds] - $start}] s"
+
+# Timing on the touched nets' global routes
+# Every touched net is estimated from its global route and every other net keeps its
+# extracted parasitics (the input's SPEF without the touched nets' sections), which shows
+# how far the routes of the changed nets fall from the repair's estimate of them.
+set listing $build/reports/${eco_out}_touched_nets.txt
+set out [open $listing w]
+puts $out [join [dict keys $touched] "\n"]
+close $out
+puts [exec python3 flow/spef_without.py $build/${eco_out}_routed.spef $listing $build/${eco_out}_kept.spef]
+estimate_parasitics -global_routing
+read_corner_spefs $build/${eco_out}_kept.spef
+report_slack "touched nets on their global routes"
 puts "ECO guides of untouched nets restored: [restore_router_guides $build/$eco_in.odb $kept]"
 puts "ECO pad rows shrunk to the pads: [open_pad_row_margins [pad_row_margin]]"
 
@@ -245,8 +264,41 @@ puts "ECO pad rows shrunk to the pads: [open_pad_row_margins [pad_row_margin]]"
 # (DRT-1010, run E37), vias after the first in a path take the wrong layer, and the patches
 # are dropped. The kept wires are copied back from the routed database as the router wrote
 # them, so the detailed route starts from R36's routes and only routes the touched nets.
-puts "ECO wires restored from the routed database: [restore_router_wires $build/$eco_in.odb $kept]"
+# Critical kept wires
+# The detailed router rips up kept wires where the touched nets' routes meet them, and
+# reroutes them longer: in E60 the routes of the 295 touched nets read +0.054 ns with the
+# kept nets at their input parasitics, and -0.581 ns with the kept nets as the router left
+# them (probe P61: 1,809 kept nets changed by more than 0.5 fF, 50 by more than 10 fF).
+# With every kept wire fixed, the router could not clear the touched nets' shorts (E61).
+# So only the kept nets that timing needs most stay as they are: those whose driver is
+# within 0.15 ns of a setup miss or within 0.05 ns of a hold miss, in the timing of the
+# touched nets' global routes above (E62, within 0.65 and 0.1 ns: 6,498 of 46,737 kept
+# nets; E64, 0.3 and 0.1 ns: 2,413; E67: 680). The router may move the others.
+set critical {}
+set movable {}
+set critical_names [critical_nets 0.15 0.05]
+foreach name $kept {
+  if {[dict exists $critical_names $name]} {
+    lappend critical $name
+  } else {
+    lappend movable $name
+  }
+}
+puts "ECO wires restored from the routed database: [restore_router_wires $build/$eco_in.odb $movable], as fixed wiring: [restore_router_wires $build/$eco_in.odb $critical 1]"
 
+# Detailed route
+# With the critical wires fixed the router clears the touched nets' markers more slowly
+# (E64, 2,413 fixed wires: 21 markers after pass 6; E66: 12 after pass 20; E67, 680 fixed
+# wires: 2 after pass 20). A second detailed_route in the same session does not read the
+# wires that the script puts back: the router keeps its own copy of the design, and in
+# E67 it left the 680 critical nets with no wires at all. So the route here runs the
+# router's 20 passes with the critical wires fixed, and the antenna session
+# (flow/eco_antennas.tcl), a session of its own, puts the critical wires back as routed
+# wiring from the input and routes again, which clears what is left (E69).
+set listing $build/reports/${eco_out}_critical_nets.txt
+set out [open $listing w]
+puts $out [join $critical "\n"]
+close $out
 set markers [route_counting_markers -output_drc $build/reports/${eco_out}_drc.rpt \
   -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1]
 puts "ECO detailed route: $markers markers"

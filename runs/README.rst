@@ -938,3 +938,123 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 0 router markers after pass 9, 0 after the antenna session
      - not read
      - `closure <closure.rst>`_
+   * - P60
+     - 7ce1c15, probes not committed (4 to 6 threads), on E56
+     - E56's final database timed from the placement estimate with scaled wire RC, against its extraction
+     - +0.163 estimated, -0.507 extracted; -0.474 at R x1, C x1.1 with the corner scales
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - `closure <closure.rst>`_
+   * - E60
+     - 7ce1c15 with the scaled estimate and a timing of the touched nets' global routes, not committed (7 threads), on E56
+     - fourth ECO round: repair to +0.015 ns, +0.054 ns on the touched nets' global routes, 295 touched nets, antenna session, final stage; sign-off stopped
+     - -0.581 (flow view, final stage)
+     - -58.9
+     - +0.124 slow, +0.047 fast (flow view)
+     - not read
+     - 0 router markers after pass 17, 0 after the antenna session
+     - not read
+     - `closure <closure.rst>`_
+   * - P61
+     - probe not committed (4 threads), on E60
+     - E60's final database with the kept nets at E56's extraction and the touched nets at E60's
+     - +0.054 (kept nets as in E56), -0.581 (as routed)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - `closure <closure.rst>`_
+   * - E61
+     - E60's scripts with every kept wire fixed, not committed (7 threads), on E56
+     - fourth ECO round, detailed route stopped
+     - +0.054 before the detailed route (flow view)
+     - 0
+     - +0.081 slow, +0.028 fast (flow view, global routes)
+     - not read
+     - 165 router markers after pass 17 (stopped)
+     - not read
+     - `closure <closure.rst>`_
+   * - E62
+     - E61's with fixed wiring only within 0.65 ns of a setup miss (6,498 wires), bank pins within 5%, not committed (7 threads), on E56
+     - fourth ECO round, detailed route stopped
+     - +0.054 before the detailed route (flow view)
+     - 0
+     - +0.062 slow, +0.028 fast (flow view, global routes)
+     - not read
+     - 118 router markers after pass 6 (stopped)
+     - not read
+     - `closure <closure.rst>`_
+   * - E63
+     - E62's with the route in two parts (fixed wires in markers freed after pass 6), not committed (7 threads), on E56
+     - fourth ECO round, detailed route stopped
+     - +0.054 before the detailed route (flow view)
+     - 0
+     - +0.062 slow, +0.028 fast (flow view, global routes)
+     - not read
+     - 118 markers after the first part, 217 five passes into the second (stopped)
+     - not read
+     - `closure <closure.rst>`_
+   * - E64
+     - E63's with fixed wiring within 0.3 ns (2,413 wires), not committed (7 threads), on E56
+     - fourth ECO round, detailed route stopped
+     - +0.054 before the detailed route (flow view)
+     - 0
+     - +0.062 slow, +0.028 fast (flow view, global routes)
+     - not read
+     - 21 markers after the first part, 36 nine passes into the second (stopped)
+     - not read
+     - `closure <closure.rst>`_
+   * - E65
+     - E64's with every critical wire movable after pass 6, not committed (7 threads), on E56
+     - fourth ECO round, detailed route stopped
+     - +0.054 before the detailed route (flow view)
+     - 0
+     - +0.062 slow, +0.028 fast (flow view, global routes)
+     - not read
+     - 21 markers after the first part, 41 five passes into the second (stopped)
+     - not read
+     - `closure <closure.rst>`_
+   * - E66
+     - E64's fixed wires (2,413) for 20 passes, not committed (7 threads), on E56
+     - fourth ECO round, detailed route stopped in its second part
+     - +0.054 before the detailed route (flow view)
+     - 0
+     - +0.062 slow, +0.028 fast (flow view, global routes)
+     - not read
+     - 12 markers after pass 20, 24 in the second part (stopped)
+     - not read
+     - `closure <closure.rst>`_
+   * - E67
+     - fixed wiring within 0.15 ns of a setup miss and 0.05 ns of a hold miss (680 wires) for 20 passes, then a second part in the same session, not committed (7 threads), on E56
+     - fourth ECO round; the antenna session stopped on DRT-1231
+     - -2.291 (probe of its routed database, clock network broken)
+     - -231.4
+     - -0.574 slow, -0.224 fast (probe)
+     - not read
+     - 2 markers after pass 20, 4 after the second part; 680 nets left without wires
+     - not read
+     - `closure <closure.rst>`_
+   * - E68
+     - E67's with the markers' nets' wires removed before the second part, not committed (7 threads), on E56
+     - stopped in its first part
+     - not read
+     - not read
+     - not read
+     - not read
+     - stopped
+     - not read
+     - `closure <closure.rst>`_
+   * - E69
+     - E67's routed database with the 680 critical wires put back in a session of its own, not committed (14 threads)
+     - detailed route, antenna session, final stage; sign-off stopped
+     - -2.135 (flow view, final stage)
+     - -221.4
+     - +0.124 slow, +0.038 fast (flow view)
+     - not read
+     - 0 router markers after pass 6, 0 after the antenna session
+     - not read
+     - `closure <closure.rst>`_

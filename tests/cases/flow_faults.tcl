@@ -165,6 +165,50 @@ close $file
 expect_stop "SPEF without a capacitance unit of 1 PF" [list read_corner_spefs $spef]
 file delete {*}[glob -nocomplain [file rootname $spef]*.spef]
 
+# Wire estimate without the platform's signal wire RC to scale
+set platform_kept $platform_dir
+set platform_dir [file join $build flow_faults_platform]
+file mkdir $platform_dir
+set file [open [file join $platform_dir setRC.tcl] w]
+puts $file "set_wire_rc -clock -resistance 2.0E-03 -capacitance 1.4E-04"
+close $file
+expect_stop "platform without a signal wire RC" set_corner_wire_rc
+set platform_dir $platform_kept
+file delete -force [file join $build flow_faults_platform]
+
+# SPEF copy without named nets: a dropped section that does not end, and a section header
+# that does not parse
+set spef [file join $build flow_faults_without.spef]
+set listing [file join $build flow_faults_without.txt]
+set file [open $listing w]
+puts $file "n\\\[1\\\]"
+close $file
+set file [open $spef w]
+puts $file "*SPEF \"ieee 1481-1999\"\n*C_UNIT 1 PF\n\n*NAME_MAP\n*1 n\\\[1\\\]\n*2 m\n\n*D_NET *2 0.001\n*END\n\n*D_NET *1 0.002\n*CONN\n"
+close $file
+expect_stop "dropped SPEF section without an end" \
+  [list exec python3 flow/spef_without.py $spef $listing [file join $build flow_faults_kept.spef]]
+set file [open $spef w]
+puts $file "*SPEF \"ieee 1481-1999\"\n*C_UNIT 1 PF\n\n*NAME_MAP\n*1 n\\\[1\\\]\n\n*D_NET\n*END\n"
+close $file
+expect_stop "SPEF section header without a net" \
+  [list exec python3 flow/spef_without.py $spef $listing [file join $build flow_faults_kept.spef]]
+# and, on a whole file, the copy drops the listed net's section and keeps the other
+set file [open $spef w]
+puts $file "*SPEF \"ieee 1481-1999\"\n*C_UNIT 1 PF\n\n*NAME_MAP\n*1 n\\\[1\\\]\n*2 m\n\n*D_NET *1 0.002\n*CONN\n*END\n\n*D_NET *2 0.001\n*END\n"
+close $file
+exec python3 flow/spef_without.py $spef $listing [file join $build flow_faults_kept.spef]
+set file [open [file join $build flow_faults_kept.spef]]
+set kept [read $file]
+close $file
+if {[string first "*D_NET *1 " $kept] >= 0 || [string first "*D_NET *2 " $kept] < 0} {
+  puts "FAIL  SPEF copy without n\[1\]: wrong sections kept"
+  incr failed
+} else {
+  puts "PASS  SPEF copy without n\[1\] keeps only m"
+}
+file delete $spef $listing [file join $build flow_faults_kept.spef]
+
 puts "$passed passed, $failed failed"
 if {$failed} {
   error "the flow went on past a fault"
