@@ -41,8 +41,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build/${eco_out}_routed.spef
 # The nets that the repair changes are estimated with the wire RC scaled to the extraction
-# (flow/corner_spef.tcl, probe P60): with the platform's values, E57's repair read +0.052 ns
-# and its routes -0.565 ns.
+# (flow/corner_spef.tcl, probe P60). With the platform's values, E57's repair read
+# +0.052 ns and its routes -0.565 ns; with the scaled ones, E60's read +0.015 ns, its
+# touched nets' global routes +0.054 ns and its routes -0.581 ns, the loss then being in
+# the kept wires that the detailed router moves (below).
 remove_fillers
 set_corner_wire_rc
 estimate_parasitics -placement
@@ -98,9 +100,7 @@ repair_design
 # Bank pins (flow/macro_pins.tcl), ahead of setup repair, which then sees their buffers'
 # delay. E53a put them in after it: its repair read -0.196 ns and its routes -1.127 ns,
 # against E52's -0.646 ns on the same repair without them.
-# Pins within 5% of a limit are buffered too, since routes come out longer than the
-# estimate (flow/macro_pins.tcl).
-puts "ECO buffers at bank pins: [buffer_macro_pins [macro_pin_violators 0.05] sg13g2_buf_4]"
+puts "ECO buffers at bank pins: [buffer_macro_pins [macro_pin_violators] sg13g2_buf_4]"
 puts "ECO bank pins over a limit after their buffers: [llength [macro_pin_violators]]"
 # Drivers that design repair left over the slew limit on long routes (flow/macro_pins.tcl)
 puts "ECO buffers beside slow drivers: [buffer_slow_nets [slow_nets] sg13g2_buf_4]"
@@ -264,41 +264,17 @@ puts "ECO pad rows shrunk to the pads: [open_pad_row_margins [pad_row_margin]]"
 # (DRT-1010, run E37), vias after the first in a path take the wrong layer, and the patches
 # are dropped. The kept wires are copied back from the routed database as the router wrote
 # them, so the detailed route starts from R36's routes and only routes the touched nets.
-# Critical kept wires
-# The detailed router rips up kept wires where the touched nets' routes meet them, and
-# reroutes them longer: in E60 the routes of the 295 touched nets read +0.054 ns with the
-# kept nets at their input parasitics, and -0.581 ns with the kept nets as the router left
-# them (probe P61: 1,809 kept nets changed by more than 0.5 fF, 50 by more than 10 fF).
-# With every kept wire fixed, the router could not clear the touched nets' shorts (E61).
-# So only the kept nets that timing needs most stay as they are: those whose driver is
-# within 0.15 ns of a setup miss or within 0.05 ns of a hold miss, in the timing of the
-# touched nets' global routes above (E62, within 0.65 and 0.1 ns: 6,498 of 46,737 kept
-# nets; E64, 0.3 and 0.1 ns: 2,413; E67: 680). The router may move the others.
-set critical {}
-set movable {}
-set critical_names [critical_nets 0.15 0.05]
-foreach name $kept {
-  if {[dict exists $critical_names $name]} {
-    lappend critical $name
-  } else {
-    lappend movable $name
-  }
-}
-puts "ECO wires restored from the routed database: [restore_router_wires $build/$eco_in.odb $movable], as fixed wiring: [restore_router_wires $build/$eco_in.odb $critical 1]"
+puts "ECO wires restored from the routed database: [restore_router_wires $build/$eco_in.odb $kept]"
 
-# Detailed route
-# With the critical wires fixed the router clears the touched nets' markers more slowly
-# (E64, 2,413 fixed wires: 21 markers after pass 6; E66: 12 after pass 20; E67, 680 fixed
-# wires: 2 after pass 20). A second detailed_route in the same session does not read the
-# wires that the script puts back: the router keeps its own copy of the design, and in
-# E67 it left the 680 critical nets with no wires at all. So the route here runs the
-# router's 20 passes with the critical wires fixed, and the antenna session
-# (flow/eco_antennas.tcl), a session of its own, puts the critical wires back as routed
-# wiring from the input and routes again, which clears what is left (E69).
-set listing $build/reports/${eco_out}_critical_nets.txt
-set out [open $listing w]
-puts $out [join $critical "\n"]
-close $out
+# Kept wires that the router moves
+# The detailed router rips up kept wires where the touched nets' routes meet them and
+# reroutes them longer: in E60 the 295 touched nets read +0.054 ns on their global routes
+# with every other net at its extraction, and -0.581 ns once routed; with the kept nets put
+# back at their input parasitics the routed block read +0.054 ns again (probe P61: 1,809
+# kept nets changed by more than 0.5 fF, 50 by more than 10 fF). Written as fixed wiring,
+# the kept wires could not be moved, but the router then left markers (E61 to E66) or
+# sent touched nets on detours (E70: a nand3_1 on 157 fF where E56 had 38, -2.135 ns),
+# so the kept wires stay movable. See runs/closure.rst.
 set markers [route_counting_markers -output_drc $build/reports/${eco_out}_drc.rpt \
   -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1]
 puts "ECO detailed route: $markers markers"

@@ -11,22 +11,6 @@ set block [ord::get_db_block]
 # Diodes need free sites, and a routed database from the flow's own route holds fill.
 remove_fillers
 
-# Critical wires
-# The ECO's detailed route kept the critical nets' wires fixed (flow/eco.tcl), and may
-# have left markers that only moving them clears. They are put back as routed wiring,
-# the same wires taken from the ECO's input, and the route below runs whenever the ECO's
-# route left markers.
-source flow/router_wires.tcl
-set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route"}]
-set file [open $build/reports/${eco_out}_critical_nets.txt]
-set critical [split [string trim [read $file]] "\n"]
-close $file
-puts "ECO critical wires made movable: [restore_router_wires $build/$eco_in.odb $critical]"
-set file [open $build/reports/${eco_out}_drc.rpt]
-set eco_markers [regexp -all {violation type:} [read $file]]
-close $file
-puts "ECO markers left by the ECO's route: $eco_markers"
-
 # Diodes
 # This runs in a session of its own. In the ECO's session the global router holds only the
 # touched nets, and repair_antennas crashed there (signal 11 in addDirtyNet, run E47b).
@@ -34,11 +18,9 @@ puts "ECO markers left by the ECO's route: $eco_markers"
 # into a form the detailed router misreads (flow/router_wires.tcl).
 set antennas [check_antennas -report_file $build/reports/${eco_out}_antennas_first.rpt]
 puts "ECO antenna nets after the detailed route: $antennas"
-if {$antennas > 0 || $eco_markers > 0} {
+if {$antennas > 0} {
   set start [clock seconds]
-  if {$antennas > 0} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
-  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
   puts "ECO antenna repair: [expr {[clock seconds] - $start}] s"
   set markers [route_counting_markers -output_drc $build/reports/${eco_out}_drc_antennas.rpt \
     -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1]

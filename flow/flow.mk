@@ -110,7 +110,7 @@ FLOW_ECO_INPUTS := flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/
 	flow/clock_taps.tcl flow/clock_fanout.tcl flow/eco.tcl flow/route_markers.tcl flow/router_wires.tcl \
 	flow/macro_pins.tcl flow/spef_without.py $(FLOW_SDC)
 FLOW_ECO_ANTENNA_INPUTS := flow/load.tcl flow/constraints.tcl flow/corner_spef.tcl flow/route_markers.tcl \
-	flow/router_wires.tcl flow/eco_antennas.tcl $(FLOW_SDC)
+	flow/eco_antennas.tcl $(FLOW_SDC)
 FLOW_ECO_LAST := 5_5_eco
 
 # $(call eco_round,IN,OUT): the round that reads IN.odb and writes OUT.odb
@@ -119,9 +119,9 @@ $(call stamp,$(2),$(FLOW_BUILD)/$(1).odb $(FLOW_ECO_INPUTS))
 $(FLOW_BUILD)/$(2)_routed.odb: $(FLOW_BUILD)/$(2).hash
 	ECO_IN=$(1) ECO_OUT=$(2) $$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/$(2).log flow/eco.tcl
 
-$(call stamp,$(2)_antennas,$(FLOW_BUILD)/$(2)_routed.odb $(FLOW_BUILD)/$(1).odb $(FLOW_ECO_ANTENNA_INPUTS))
+$(call stamp,$(2)_antennas,$(FLOW_BUILD)/$(2)_routed.odb $(FLOW_ECO_ANTENNA_INPUTS))
 $(FLOW_BUILD)/$(2).odb: $(FLOW_BUILD)/$(2)_antennas.hash
-	ECO_IN=$(1) ECO_OUT=$(2) $$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/$(2)_antennas.log flow/eco_antennas.tcl
+	ECO_OUT=$(2) $$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/$(2)_antennas.log flow/eco_antennas.tcl
 endef
 $(eval $(call eco_round,5_2_route,5_3_eco))
 $(eval $(call eco_round,5_3_eco,5_4_eco))

@@ -12,23 +12,10 @@
 # Pins of macros that break a slew or capacitance limit in the current timing, as a list
 # of {check pin} with check max_slew or max_capacitance. Every row of the report that names
 # a violation must parse.
-# With a margin, the limits are the views' (0.5952 ns of slew at the inputs, 64 fF of load
-# at the outputs) less that fraction, set on the design while the report is made; the
-# design's limits of the flow SDC (1 ns, no load limit) are then set back. The routes of
-# changed nets come out longer than their estimate, and on E56 the 8 bank pins over their
-# limits at sign-off were over by 0.2 to 9.6%.
-proc macro_pin_violators {{margin 0}} {
+proc macro_pin_violators {} {
   global build
   set report $build/reports/macro_pin_checks.txt
-  if {$margin > 0} {
-    set_max_transition [expr {0.5952 * (1 - $margin)}] [current_design]
-    set_max_capacitance [expr {0.064 * (1 - $margin)}] [current_design]
-  }
   report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
-  if {$margin > 0} {
-    set_max_transition 1.0 [current_design]
-    set_max_capacitance 1.0 [current_design]
-  }
   set file [open $report]
   set text [read $file]
   close $file

@@ -39,15 +39,9 @@ proc wire_rects {wire} {
   return $rects
 }
 
-# The wire type of the decoder's current path, or FIXED
-proc wire_type {decoder fixed} {
-  return [expr {$fixed ? "FIXED" : [$decoder getWireType]}]
-}
-
 # Copies the encoding of source, a wire of another database, into wire, resolving layers,
-# vias and terminals by name in this database. With fixed set, every path is written as
-# FIXED wiring, which the detailed router keeps as it is.
-proc copy_wire {source wire {fixed 0}} {
+# vias and terminals by name in this database.
+proc copy_wire {source wire} {
   global wire_op
   set block [$wire getBlock]
   set tech [[ord::get_db] getTech]
@@ -59,10 +53,10 @@ proc copy_wire {source wire {fixed 0}} {
   set ids [dict create]
   for {set op [$decoder next]} {$op != $wire_op(END)} {set op [$decoder next]} {
     if {$op == $wire_op(PATH)} {
-      $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [wire_type $decoder $fixed]
+      $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
     } elseif {$op == $wire_op(JUNCTION)} {
       set from [dict get $ids [$decoder getJunctionValue]]
-      set type [wire_type $decoder $fixed]
+      set type [$decoder getWireType]
       set op [$decoder next]
       if {$op == $wire_op(POINT_EXT)} {
         $encoder newPathExt $from [lindex [$decoder getPoint_ext] 2] $type
@@ -74,9 +68,9 @@ proc copy_wire {source wire {fixed 0}} {
       set from [dict get $ids [$decoder getJunctionValue]]
       set layer [$tech findLayer [[$decoder getLayer] getName]]
       if {$op == $wire_op(SHORT)} {
-        $encoder newPathShort $from $layer [wire_type $decoder $fixed]
+        $encoder newPathShort $from $layer [$decoder getWireType]
       } else {
-        $encoder newPathVirtualWire $from $layer [wire_type $decoder $fixed]
+        $encoder newPathVirtualWire $from $layer [$decoder getWireType]
       }
     } elseif {$op == $wire_op(POINT)} {
       dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
@@ -105,8 +99,7 @@ proc copy_wire {source wire {fixed 0}} {
 # nets, and returns how many it restored. Commands that order the wires
 # (extract_parasitics runs odb::orderWires) leave an encoding that the router misreads
 # and drop the patches, so the kept wires are taken from the file, as the router wrote them.
-# With fixed set, the wires are written as FIXED wiring (copy_wire).
-proc restore_router_wires {path names {fixed 0}} {
+proc restore_router_wires {path names} {
   set source_db [odb::dbDatabase_create]
   odb::read_db $source_db $path
   set source [[$source_db getChip] getBlock]
@@ -122,7 +115,7 @@ proc restore_router_wires {path names {fixed 0}} {
     if {$wire eq "NULL"} {
       set wire [odb::dbWire_create $net]
     }
-    copy_wire [$source_net getWire] $wire $fixed
+    copy_wire [$source_net getWire] $wire
     $net setWireOrdered 0
     incr restored
   }
@@ -155,40 +148,4 @@ proc restore_router_guides {path names} {
   }
   odb::dbDatabase_destroy $source_db
   return $replaced
-}
-
-# Nets whose driver is within setup of a setup miss or within hold of a hold miss in the
-# current timing, as a dict from the database's net name to 1. Drivers are instance
-# outputs and input ports.
-proc near_miss {object setup hold} {
-  set late [get_property $object slack_max]
-  set early [get_property $object slack_min]
-  return [expr {($late ne "" && $late ne "INF" && $late < $setup) || ($early ne "" && $early ne "INF" && $early < $hold)}]
-}
-
-proc critical_nets {setup hold} {
-  set block [ord::get_db_block]
-  set names [dict create]
-  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-    if {![near_miss $pin $setup $hold]} continue
-    if {[catch {get_nets -of_objects $pin} nets]} {
-      error "critical_nets: no net at [get_full_name $pin]: $nets"
-    }
-    foreach net $nets {
-      set db_net [sta::sta_to_db_net $net]
-      if {$db_net eq "" || $db_net eq "NULL"} {
-        error "critical_nets: net [get_full_name $net] is not in the database"
-      }
-      dict set names [$db_net getName] 1
-    }
-  }
-  foreach port [get_ports -filter "direction == input"] {
-    if {![near_miss $port $setup $hold]} continue
-    set bterm [$block findBTerm [get_full_name $port]]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      error "critical_nets: no net at port [get_full_name $port]"
-    }
-    dict set names [[$bterm getNet] getName] 1
-  }
-  return $names
 }

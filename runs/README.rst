@@ -1058,3 +1058,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 0 router markers after pass 6, 0 after the antenna session
      - not read
      - `closure <closure.rst>`_
+   * - E70
+     - c687c68 (14 threads), on E56
+     - fourth ECO round with the critical wires (680) fixed for 20 passes and put back as routed wiring in the antenna session; antenna session, final stage; sign-off stopped
+     - -2.135 (flow view, final stage)
+     - -221.3
+     - +0.124 slow, +0.038 fast (flow view)
+     - not read
+     - 2 router markers after pass 20, 0 after the antenna session
+     - not read
+     - `closure <closure.rst>`_
