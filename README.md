@@ -45,7 +45,14 @@ detail on the kept wires copied back from the routed database (X46). Each
 round's repair reads about -0.2 ns on parasitics estimated for the nets it
 changes, and its routes read worse (E50 -1.033 ns, E52 -0.646 ns, E56
 -0.507 ns), so `make` runs three rounds (`flow/flow.mk`); a fourth (E57)
-repaired to +0.052 ns and routed to -0.565 ns. The committed stage buffers
+repaired to +0.052 ns and routed to -0.565 ns. Probes P60 and P61 and runs
+E60 to E70 found where that loss is: with the changed nets estimated from
+a wire RC scaled to the extraction, the repair and the touched nets' global
+routes agree (E60: +0.015 and +0.054 ns), and the loss (0.635 ns) is in the
+kept wires that the detailed router rips up and reroutes around the touched
+nets. Written as fixed wiring, the critical kept wires stay put, but the
+router then leaves markers or sends the touched nets on detours (E70:
+-2.135 ns), so they stay movable. The committed stage buffers
 the SRAM pins that design repair leaves over their limits, and the drivers
 that it leaves over the flow's slew limit, ahead of setup repair
 (`flow/macro_pins.tcl`) in every round; E50 and E52 ran without those
@@ -194,8 +201,21 @@ closure work:
    drivers over the flow's slew limit (E56: -0.507 ns, TNS -39.2 ns), and a
    fourth round on E56 (E57: +0.052 ns at its repair, -0.565 ns routed),
    and a fourth with setup repair's margin at 0.4 ns (E58: 846 touched
-   nets, -0.806 ns routed), so the estimate of the changed nets, not the
-   number of rounds or the margin, is what limits the stage. Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
+   nets, -0.806 ns routed). Probe P60 scaled the estimate's wire RC to the
+   extraction (capacitance 1.34 times the platform's at the slow corner;
+   now in the stage, `set_corner_wire_rc`), and E60, a fourth round with it,
+   read +0.015 ns at its repair and +0.054 ns with the touched nets on
+   their global routes, yet -0.581 ns routed; probe P61 put E60's kept nets
+   back at E56's parasitics and read +0.054 ns. So the loss is in the kept
+   wires that the detailed router moves around the touched nets (1,809
+   changed by more than 0.5 fF), not in the estimate, the rounds or the
+   margin. Kept wires written as fixed wiring (all of them, or those within
+   0.65, 0.3 or 0.15 ns of a miss: E61 to E67) left 2 to 165 markers, a
+   second route in the same session does not read wires put back (E67),
+   and with the route finished in a session of its own the touched nets
+   detoured instead (E70: a `nand3_1` on 157 fF, -2.135 ns). The next idea,
+   not run: route the touched nets alone with every kept wire as an
+   obstruction. Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
    `recon_out_data`, whose group-3 stages' gated clock drove 32 registers
    from one buffer, a net that the ECO stage splits); holding those outputs
    to capture mode's reference in the ECO stage (E45, E51) is no longer
@@ -207,6 +227,9 @@ closure work:
    the bank-pin buffers: 78 and 70). Design repair sees these limits but
    leaves the banks' own pins; the ECO stage buffers each one
    (`flow/macro_pins.tcl`), and the 8 left sit just over their limits.
+   Buffering also the pins within 5% of a limit (23 buffers on E56) ran in
+   E62 to E70, none of which gave a usable route, so it is not in the
+   stage and its effect is not known.
    The two clock buffers with a fanout of 32 are split by the ECO stage
    (`flow/clock_fanout.tcl`); sign-off's fanout items pass.
 4. Antennas: fixed on E56 (sign-off `antenna` finds no net; F36: 204).
@@ -241,7 +264,9 @@ closure work:
    were run one by one as `make signoff` runs them: hold-buffer area, shift
    edges, utilization, shift IR, chains, scan shift (70 of 70), four-state
    (38 of 38), BIST through the ring (96 of 96), and the hand-off views
-   with their check; all pass.
+   with their check; all pass. Since commit d83f313 the stage also scales
+   the estimate's wire RC (P60) and times the touched nets' global routes,
+   as E60 ran it; no round of three has run with that.
 9. CI takes about 23 minutes in a clean clone (it took 60 to 75): global
    placement's timing-driven passes took 36 of its 37 minutes, and with the
    anchors they are no longer needed. Every check that CI made stays in it.
