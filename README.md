@@ -90,7 +90,7 @@ as such (see Open, item 8).
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on run E56's final database |
 | hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | E56: abstract's 1,259 pins as in the database; 472 functional and 136 shift Liberty values at each of three corners within tolerance of flat timing; every net annotated in each corner's SPEF (289 driver pins with no net, the tree's dummy loads, are not nets) | `make handoff handoff-check` on run E56's final database |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 11 minutes on four cores beside one DRC run (27 minutes at 0f6e3bc on three cores beside two ECO rounds) | `.ci/run` at commits 4c77b87 and 0f6e3bc |
+| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 13 minutes on 14 cores at d83f313 (11 minutes at 4c77b87 on four cores beside one DRC run) | `.ci/run` at commits d83f313 and 4c77b87 |
 
 The mutant survivors: 7 changes only the diagnosis address, which the BIST
 fault test (`tests/run_bist_fault.sh`) catches but the testbench cannot,
@@ -214,8 +214,10 @@ closure work:
    second route in the same session does not read wires put back (E67),
    and with the route finished in a session of its own the touched nets
    detoured instead (E70: a `nand3_1` on 157 fF, -2.135 ns). The next idea,
-   not run: route the touched nets alone with every kept wire as an
-   obstruction. Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
+   not run: lower the capacity of the gcells that critical kept wires
+   cross in the touched nets' global route, so that the detailed router has
+   less cause to move those wires (with every kept wire immovable the
+   touched nets could not all be routed, E61). Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
    `recon_out_data`, whose group-3 stages' gated clock drove 32 registers
    from one buffer, a net that the ECO stage splits); holding those outputs
    to capture mode's reference in the ECO stage (E45, E51) is no longer
@@ -267,7 +269,7 @@ closure work:
    with their check; all pass. Since commit d83f313 the stage also scales
    the estimate's wire RC (P60) and times the touched nets' global routes,
    as E60 ran it; no round of three has run with that.
-9. CI takes about 23 minutes in a clean clone (it took 60 to 75): global
+9. CI takes 11 to 27 minutes in a clean clone (13 at d83f313; it took 60 to 75): global
    placement's timing-driven passes took 36 of its 37 minutes, and with the
    anchors they are no longer needed. Every check that CI made stays in it.
 10. The BIST fault SRAM model is in `tests/cases/`. Mutant 19 is caught by
