@@ -1068,3 +1068,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 2 router markers after pass 20, 0 after the antenna session
      - not read
      - `closure <closure.rst>`_
+   * - E71
+     - d83f313 with the critical kept wires' guide regions at adjustment 0.5 for the touched nets' global route, not committed (14 threads), on E56
+     - fourth ECO round, antenna session, final stage; no sign-off
+     - -2.155 (flow view, final stage)
+     - -381.7
+     - +0.124 slow, +0.052 fast (flow view)
+     - not read
+     - 3 router markers after pass 20 and after the antenna session
+     - not read
+     - `closure <closure.rst>`_

@@ -213,11 +213,12 @@ closure work:
    0.65, 0.3 or 0.15 ns of a miss: E61 to E67) left 2 to 165 markers, a
    second route in the same session does not read wires put back (E67),
    and with the route finished in a session of its own the touched nets
-   detoured instead (E70: a `nand3_1` on 157 fF, -2.135 ns). The next idea,
-   not run: lower the capacity of the gcells that critical kept wires
-   cross in the touched nets' global route, so that the detailed router has
-   less cause to move those wires (with every kept wire immovable the
-   touched nets could not all be routed, E61). Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
+   detoured instead (E70: a `nand3_1` on 157 fF, -2.135 ns). Halving the
+   capacity of the gcells of the critical kept wires' guides for the
+   touched nets' global route (E71, not committed) also sent the touched
+   nets on detours (-2.155 ns, 3 markers left). The touched nets lie on the
+   same critical paths as the kept wires around them, so whichever gives
+   way costs the slack; no further idea has been settled. Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
    `recon_out_data`, whose group-3 stages' gated clock drove 32 registers
    from one buffer, a net that the ECO stage splits); holding those outputs
    to capture mode's reference in the ECO stage (E45, E51) is no longer
