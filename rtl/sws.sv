@@ -95,6 +95,7 @@ module sws (
   logic       ring_group_clk;
   logic       rst_n;
   logic       ring_rst_n_sync;
+  logic       core_rst_n_ring;
 
   // The flow connects scan_shift to the scan enable of every scan flop
   /* verilator lint_off UNUSEDSIGNAL */
@@ -113,6 +114,7 @@ module sws (
     .ring_group_clk  (ring_group_clk),
     .core_rst_n_sync (rst_n),
     .ring_rst_n_sync (ring_rst_n_sync),
+    .core_rst_n_ring (core_rst_n_ring),
     .scan_shift      (scan_shift),
     .scan_frame      (scan_frame)
   );
@@ -679,7 +681,7 @@ module sws (
     .ring_clk          (ring_group_clk),
     .ring_rst_n        (ring_rst_n_sync),
     .core_clk          (core_group_clk[GROUP_REGS]),
-    .core_rst_n        (rst_n),
+    .core_rst_n_ring   (core_rst_n_ring),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),

@@ -15,6 +15,7 @@ module sws_clocking (
   output logic       ring_group_clk,
   output logic       core_rst_n_sync,
   output logic       ring_rst_n_sync,
+  output logic       core_rst_n_ring,
   output logic       scan_shift,
   output logic       scan_frame
 );
@@ -146,6 +147,15 @@ module sws_clocking (
     .rst_n     (ring_rst_n),
     .test_mode (test_mode),
     .rst_n_out (ring_rst_n_sync)
+  );
+
+  // The ring registers learn of a core reset from this copy. Its assertion is
+  // asynchronous, so a core reset pulse of any width is seen for at least two ring edges.
+  sws_reset_sync u_core_reset_ring_sync (
+    .clk       (ring_root_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n_ring)
   );
 
 endmodule

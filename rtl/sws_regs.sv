@@ -1,13 +1,14 @@
 // Configuration and status registers on the ring clock, with their core crossings.
 // Control bits reach the core through two-flop synchronizers and status bits come back
 // the same way, except the BIST results, which the core holds while done is high and
-// which are captured here once, in the first ring cycle that sees done. abort is kept
-// here because it describes the ring's own request.
+// which are captured here once, in the first ring cycle that sees done, and then held
+// until start is written 0. abort is kept here because it describes the ring's own
+// request, and a core reset seen here aborts a run that has not finished.
 module sws_regs (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        core_clk,
-  input  logic        core_rst_n,
+  input  logic        core_rst_n_ring,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
   input  logic [7:0]  reg_wdata,
@@ -49,16 +50,18 @@ module sws_regs (
   logic        clear_q;
   logic        start_request_q;
   logic        run_requested_q;
+  logic        run_open_q;
   logic        abort_q;
   logic        ctrl_write;
-  logic        start_request_n;
-  logic        core_start_n;
+  logic        start_clear;
 
   logic        busy_sync;
   logic        done_sync;
   logic        busy_seen_q;
   logic        busy_fell_q;
-  logic        done_seen_q;
+  logic        done_sync_q;
+  logic        done_rise;
+  logic        done_q;
 
   logic        fail_q;
   logic [13:0] fail_banks_q;
@@ -74,6 +77,7 @@ module sws_regs (
 
   // Writable registers
   assign ctrl_write = reg_write && (reg_addr == BIST_CTRL_ADDR);
+  assign start_clear = ctrl_write && !reg_wdata[0];
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -97,9 +101,10 @@ module sws_regs (
 
   // Control to the core
   // start is sent one ring cycle after checkerboard, so a write of both bits never lets
-  // the core take the start before the checkerboard bit has crossed. It crosses inverted
-  // because the synchronizer resets to 0 and the core must see start high, not a fresh
-  // low, when its reset ends: a start left at 1 through a core reset then starts nothing.
+  // the core take the start before the checkerboard bit has crossed. The synchronizer has
+  // no reset, because a core reset alone keeps these registers and the core must see
+  // their values from its first live edge. A start left at 1 through a core reset starts
+  // nothing, since the engine arms only on a low start.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       start_request_q <= 1'b0;
@@ -108,18 +113,15 @@ module sws_regs (
     end
   end
 
-  assign start_request_n = !start_request_q;
-
   sws_sync #(
-    .WIDTH (3)
+    .WIDTH (3),
+    .RESET (1'b0)
   ) u_control_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     ({clear_q, checkerboard_q, start_request_n}),
-    .q     ({err_clear, bist_checkerboard, core_start_n})
+    .rst_n (1'b1),
+    .d     ({clear_q, checkerboard_q, start_request_q}),
+    .q     ({err_clear, bist_checkerboard, bist_start})
   );
-
-  assign bist_start = !core_start_n;
 
   // BIST status from the core
   sws_sync #(
@@ -135,31 +137,38 @@ module sws_regs (
     if (!ring_rst_n) begin
       busy_seen_q <= 1'b0;
       busy_fell_q <= 1'b0;
-      done_seen_q <= 1'b0;
+      done_sync_q <= 1'b0;
     end else begin
       busy_seen_q <= busy_sync;
       busy_fell_q <= busy_seen_q && !busy_sync;
-      done_seen_q <= done_sync;
+      done_sync_q <= done_sync;
     end
   end
 
+  // A done that arrives while a core reset is seen belongs to results the reset has cleared
+  assign done_rise = done_sync && !done_sync_q && core_rst_n_ring;
+
   // BIST results
   // The core holds them from the rise of done until its next run, so one capture in
-  // the first ring cycle of synchronized done is clear of any change.
+  // the first ring cycle of synchronized done is clear of any change. They are held
+  // here until start is written 0, through a core reset too.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      done_q         <= 1'b0;
       fail_q         <= 1'b0;
       fail_banks_q   <= 14'd0;
       diag_bank_q    <= 4'd0;
       diag_element_q <= 3'd0;
       diag_addr_q    <= 8'd0;
-    end else if (done_sync && !done_seen_q) begin
+    end else if (done_rise) begin
+      done_q         <= 1'b1;
       fail_q         <= bist_fail;
       fail_banks_q   <= bist_fail_banks;
       diag_bank_q    <= bist_diag_bank;
       diag_element_q <= bist_diag_element;
       diag_addr_q    <= bist_diag_addr;
-    end else if (!done_seen_q) begin
+    end else if (start_clear) begin
+      done_q         <= 1'b0;
       fail_q         <= 1'b0;
       fail_banks_q   <= 14'd0;
       diag_bank_q    <= 4'd0;
@@ -172,16 +181,26 @@ module sws_regs (
   // busy and done change on one core edge but cross separately, so they can arrive a
   // ring cycle apart. done is therefore checked one cycle after busy falls. A run counts
   // only once software has requested one since the ring reset, so the abort that a ring
-  // reset causes in the core is not reported.
+  // reset causes in the core is not reported. A core reset can end a run before its busy
+  // has crossed at all, so a run opened by a rising start and not yet done is also
+  // aborted when the core reset is seen here.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       run_requested_q <= 1'b0;
+      run_open_q      <= 1'b0;
       abort_q         <= 1'b0;
     end else begin
       if (ctrl_write && reg_wdata[0]) begin
         run_requested_q <= 1'b1;
       end
-      if (busy_fell_q && !done_sync && run_requested_q) begin
+
+      if (ctrl_write && reg_wdata[0] && !start_q) begin
+        run_open_q <= 1'b1;
+      end else if (start_clear || done_rise || !core_rst_n_ring) begin
+        run_open_q <= 1'b0;
+      end
+
+      if ((busy_fell_q && !done_sync && !done_q && run_requested_q) || (run_open_q && !core_rst_n_ring)) begin
         abort_q <= 1'b1;
       end else if (ctrl_write) begin
         abort_q <= 1'b0;
@@ -205,7 +224,7 @@ module sws_regs (
       ID_ADDR:             reg_rdata = BLOCK_ID;
       SCRATCH_ADDR:        reg_rdata = scratch_q;
       BIST_CTRL_ADDR:      reg_rdata = {6'd0, checkerboard_q, start_q};
-      BIST_STATUS_ADDR:    reg_rdata = {4'd0, abort_q, fail_q, done_seen_q, busy_sync};
+      BIST_STATUS_ADDR:    reg_rdata = {4'd0, abort_q, fail_q, done_q, busy_sync};
       BIST_FAIL_FULL_ADDR: reg_rdata = fail_banks_q[7:0];
       BIST_FAIL_LOW_ADDR:  reg_rdata = {2'd0, fail_banks_q[13:8]};
       BIST_DIAG_ADDR:      reg_rdata = {1'b0, diag_element_q, diag_bank_q};
