@@ -111,8 +111,8 @@ One capture therefore takes the following frames:
 
 ``scan_enable`` must therefore be low at exactly two phase-3 edges for a
 single capture. A pattern costs the chain length in shift frames plus three
-frames. The chains hold about 290 flops each by the current estimate (the
-scan insertion report gives the figure), or about 12 us of shift a pattern.
+frames. The chains hold 349 to 357 flops, or about 14.3 us of shift a
+pattern at 40 ns a shift.
 
 In test mode every SRAM clock is stopped and the SRAM outputs are replaced by
 known values, so the patterns need no memory model. The SRAMs themselves are
@@ -129,19 +129,23 @@ when they read rows of the same parity, and two ports that stream consecutive
 rows fall into opposite parities after their first conflict.
 
 ``rd_restart`` high means the window is being refilled from the start of a
-macroblock row. An engine that sees it abandons its macroblock, treats every
-response received while it is high as empty, and starts again at the first
-macroblock of the next row, with its base at column 0, once it falls.
-Releases are ignored while it is high.
+macroblock row. An engine that sees it abandons its macroblock and starts
+again at the first macroblock of the next row, with its base at column 0, once
+it falls. The engine treats as empty the response to every request accepted
+while ``rd_restart`` was high, the edge at which it falls included, and to
+every request before those. Releases are ignored while it is high, the edge at
+which it falls included.
 
 An engine should release each column as soon as it has offered its last
 request for it. The block holds the column until those requests have been
 issued, and a request accepted in the same cycle as the release still uses the
-old base. At the end of a row an engine releases every remaining column of
-the row, whether or not it has arrived. An engine must not run more than 18
-columns ahead of the oldest column still held by the window, in practice the
-column of the slowest port. A release beyond that is ignored and flagged in
-``ERR_RELEASE``, and the engine's view of its base is then wrong.
+old base. At the end of a row an engine releases every remaining column of the
+row, whether or not it has arrived. Each of the four ports must release every
+column, also when its engine is idle or absent, because a column retires only
+once every port has moved past it. An engine must not run more than 18 columns
+ahead of the oldest column not yet retired, whether it has arrived or not, in
+practice the column of the slowest port. A release beyond that is ignored and
+flagged in ``ERR_RELEASE``, and the engine's view of its base is then wrong.
 
 Register ring
 -------------

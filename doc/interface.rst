@@ -153,10 +153,10 @@ holds the bank set. Otherwise the answer comes whole cycles later. A port
 answers its requests in the order it accepted them, one response per
 request. ``rsp_data`` is zero whenever ``rsp_valid`` is low.
 
-``req_ready`` is high while the port's 2-entry queue has room, the port is
-out of reset and no BIST run is pending or active. A request that touches a
-column that is not yet open at its level waits in the queue, and the
-requests behind it wait too.
+``req_ready`` is high while the port's 2-entry queue has room, the port is out
+of reset and no BIST run is active (from the edge after the one at which the
+core takes the start). A request that touches a column that is not yet open at
+its level waits in the queue, and the requests behind it wait too.
 
 Base column and release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,10 +174,11 @@ has not arrived yet, for example the last columns of a row that its last
 search did not touch. The release then counts in order: the column is
 retired as soon as it has been written and every port has moved past it.
 
-A release is an error when the port's base is already 18 columns ahead of
-the oldest column that the window holds (two windows' width, so a port can
-run a macroblock or two ahead and still jump a whole window at a row start).
-Such a release is ignored and sets the port's bit in ``ERR_RELEASE``.
+A release is an error when the port's base is already 18 columns ahead of the
+oldest column not yet retired, whether it has arrived or not (two windows'
+width, so a port can run a macroblock or two ahead and still jump a whole
+window at a row start). Such a release is ignored and sets the port's bit in
+``ERR_RELEASE``.
 
 A request with ``req_x`` or ``req_y`` beyond its range is answered in order,
 with the normal latency, with ``rsp_valid`` high and zero data, and sets the
@@ -195,7 +196,10 @@ two quarter banks. Each set grants one requester a cycle:
   two or more entries, or when its oldest entry has waited 4 cycles.
   Otherwise it is granted only in cycles that no read wants.
 * When both full-resolution ports want the same set in one cycle, the
-  priority alternates: the port that lost the last such conflict wins.
+  priority alternates: the port that lost the last such conflict wins. After
+  a core reset ``rd_full0`` wins the first conflict, and a cycle in which
+  neither full port is granted (a fill write, a restart or a BIST run) leaves
+  the priority as it was.
 * Reads of rows of different parity never delay each other.
 
 A read is issued only when every bank it touches is granted in one cycle, so
@@ -241,9 +245,11 @@ Framing errors:
 * no ``fill_tlast`` on the 80th beat: a long column. ``ERR_STATUS.long`` is
   set.
 
-Either error starts a window restart. The fill checks a beat's framing in the
-cycle after it takes it, so ``rd_restart`` rises at the edge after the one
-that takes the faulty beat. A release pulsed at that edge still moves the
+Either error starts a window restart. A beat with ``fill_tuser`` that also has
+``fill_tlast`` ends a restart and starts a new one at once, so ``rd_restart``
+stays high and ``ERR_STATUS.short`` is set. The fill checks a beat's framing
+in the cycle after it takes it, so ``rd_restart`` rises at the edge after the
+one that takes the faulty beat. A release pulsed at that edge still moves the
 port's base, and can set ``ERR_RELEASE``, until the restart returns the base
 to 0 a cycle later. A request accepted there is queued when the restart
 begins, so it is answered with zero data.
@@ -263,14 +269,16 @@ when a BIST run is started. While it lasts:
 * the fill takes and drops beats until one with ``fill_tuser`` high.
 
 The beat with ``fill_tuser`` high ends the restart. It is taken as row 0 of
-column 0, every slot is free and every port's base is 0. ``rd_restart`` is
-low from the edge after that beat is taken, so a request accepted, or a
-release pulsed, at the edge that takes the beat still belongs to the
-restart. ``ERR_STATUS.restart`` therefore reads 1 after a core reset until
-the first such beat. Requests that were issued to the
-banks before the restart began are answered normally. An engine that sees
-``rd_restart`` high abandons its macroblock and starts again at the first
-macroblock of the next row.
+column 0, every slot is free and every port's base is 0. ``rd_restart`` is low
+from the edge after that beat is taken. A request accepted, or a release
+pulsed, at the edge that takes the beat or at the edge at which ``rd_restart``
+falls still belongs to the restart (the request is answered with zero data and
+the release is ignored). ``ERR_STATUS.restart`` therefore reads 1 after a core
+reset until the first such beat. Requests that were issued to the banks before
+the restart began are answered normally. A read issued to the banks at the
+edge at which a restart begins may be answered with its data or with zero
+data. An engine that sees ``rd_restart`` high abandons its macroblock and
+starts again at the first macroblock of the next row.
 
 A beat with ``fill_tuser`` high outside a restart is an ordinary first beat
 of a column, and the ports move to the next row by releasing the columns of
@@ -335,11 +343,12 @@ A transaction is a packet of four consecutive valid bytes:
      - data
      - write data, or the read data that the serving node puts in
 
-The node counts the bytes of a packet from the first valid byte after a
-cycle with ``cfg_in_valid`` low, so packets may follow each other back to
-back or with gaps, but never with a gap inside. A node serves a packet when
-the hop byte it receives is 0 and bit 7 of the command is clear. Other
-commands are forwarded without effect. Writes to read-only or unmapped
+The node counts the bytes of a packet from the first valid byte after a cycle
+with ``cfg_in_valid`` low, so packets may follow each other back to back or
+with gaps, but never with a gap inside. A node serves a packet when the hop
+byte it receives is 0 and the command is ``0x01`` or ``0x02``. Any other
+command is forwarded without effect, also with hop 0, and one that arrives
+with bit 7 clear leaves with bit 7 clear. Writes to read-only or unmapped
 addresses are ignored, and reads of unmapped addresses return 0.
 
 Registers
@@ -411,6 +420,8 @@ Registers
      - [3:0] ``ERR_RELEASE``, [7:4] ``ERR_RANGE``, bit order full0, full1,
        half, quarter
 
+Bits that the table does not list read 0, and writes to them are ignored.
+
 Error bits are sticky in the core and reach the ring through synchronizers,
 so a bit set at a core edge reads 1 from about three ring clocks later. A
 bit that is set while ``clear`` is 1 stays 0.
@@ -436,8 +447,9 @@ Software starts a run by writing ``start`` 1 and ends it by writing
 seen it low since its own reset or its last run, so a start left at 1
 through a core reset, or after a finished run, starts nothing. A run:
 
-1. The core takes the start, sets ``busy``, drops every ``req_ready`` and
-   ``fill_tready``, and begins a window restart.
+1. The core takes the start and sets ``busy``. At the next edge every
+   ``req_ready`` and ``fill_tready`` falls and a window restart begins. A fill
+   beat taken at either edge is dropped with the partial column.
 2. Requests already issued to the banks complete. Queued requests are
    answered with zero data, and buffered fill writes are dropped.
 3. All banks stay idle for one cycle, ``A_BIST_EN`` rises, and they stay
@@ -449,11 +461,14 @@ through a core reset, or after a finished run, starts nothing. A run:
 6. The ports and the fill resume inside the window restart, so the first
    beat taken is the next one with ``fill_tuser``.
 
-``done``, ``fail`` and the diagnosis hold until ``start`` is written 0. If
-``start`` is written 0 during a run, the run stops at once, the banks leave
-BIST mode by step 5, and ``abort`` is set. A core reset during a run also
-aborts it, with ``abort`` set. ``abort`` then reads 1 until the next write
-to ``BIST_CTRL``. ``checkerboard`` is read when a run starts. After a run
+``done``, ``fail`` and the diagnosis hold until ``start`` is written 0, also
+through a core reset. If ``start`` is written 0 during a run, the run stops at
+once, the banks leave BIST mode by step 5, and ``abort`` is set. If it is
+written 0 as the March ends, either ``done`` or ``abort`` is set. A core reset
+after ``start`` is written 1 and before ``done`` has reached the ring aborts
+the run, loses the result and sets ``abort``. ``abort`` then reads 1 until the
+next write to ``BIST_CTRL``. A ring reset also aborts a run but leaves
+``abort`` at 0. ``checkerboard`` is read when a run starts. After a run
 the banks hold the last background written, so all zeros for the solid
 background.
 
@@ -478,7 +493,9 @@ Resets alone
      - the registers return to their reset values and the node drives
        ``cfg_out_valid`` low and ignores its input until released. The core
        sees ``start`` low, so a BIST run in progress is aborted, and sees
-       ``clear`` low. Reads and the fill go on.
+       ``clear`` low. Reads and the fill go on. The node takes its first byte
+       at the third ``ring_clk`` edge after ``ring_rst_n`` rises. The core
+       keeps its error bits, which read again once the node is live.
    * - first cycle after a reset
      - a request, beat or ring byte offered on the first edge at which
        ``req_ready``, ``fill_tready`` or the ring node is live is taken.

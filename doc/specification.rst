@@ -350,12 +350,22 @@ That one bit is a short path from ``cfg_in_data`` to ``cfg_out_data[7]``,
 which fits the 8 ns budgets at both ends of a 20 ns cycle. It parses the four-byte packets of the interface description,
 serves the packets addressed to it and forwards the rest. The registers live
 in the ring domain. ``start``, ``checkerboard`` and ``clear`` reach the core
-through two-flop synchronizers. Single status bits (``busy``, ``done``,
-``fail``, the error bits and ``rd_restart``) come back through synchronizers
-of their own. The multi-bit BIST results are held stable by the core while
-``done`` is high, and the ring side takes them only when its synchronized
-``done`` is high. ``abort`` is kept in the ring domain and is set when the
-synchronized ``busy`` falls while ``done`` is low.
+through two-flop synchronizers that have no reset, so a core reset alone
+leaves the core with the ring's values from its first live edge. Single
+status bits (``busy``, ``done``, ``fail``, the error bits and ``rd_restart``)
+come back through synchronizers of their own. The multi-bit BIST results are
+held stable by the core while ``done`` is high, and the ring side takes them
+once, in the ring cycle in which its synchronized ``done`` rises, and holds
+them with ``done`` until ``start`` is written 0, through a core reset too.
+
+``abort`` is kept in the ring domain. It is set when the synchronized
+``busy`` falls while ``done`` is low, and when a core reset is seen while a
+run is open, from a write that raises ``start`` until ``done`` arrives. A
+core reset can end a run before its ``busy`` has been sampled by the ring at
+all, so the ring learns of the reset itself, from a copy of ``core_rst_n``
+that is asserted asynchronously and released on the ring clock. A run started
+by a write that comes within two ring cycles after a core reset ends can read
+both ``abort`` and, once the run ends, ``done``.
 
 Resets
 ------
@@ -372,7 +382,8 @@ synchronizers are bypassed and the reset ports act directly.
      - during reset and after release
    * - ``core_rst_n``
      - read ports, set arbiters, window controller, fill, decimators, bank
-       control registers, BIST engine, core ends of the crossings
+       control registers, BIST engine, core ends of the crossings except the
+       control synchronizers, which have no reset
      - every ``req_ready`` and ``fill_tready`` low, ``rsp_valid`` low,
        ``rd_restart`` high, a BIST run aborted. After release the core is in
        a window restart and the BIST engine is disarmed.
@@ -448,11 +459,11 @@ Chains and bypass
 
 There are 16 chains in 4 groups of 4, chain ``k`` in group ``k div 4``,
 balanced within 5%. Units go to groups by the group clock that they use, and the
-reconstruction pipeline's lanes are spread to balance the rest. The first
-placement scans 5,286 flops as 1,336, 1,322, 1,327 and 1,301 a group, with
-chains of 325 to 334 flops (2.8% apart). Nine flops stay out of the chains:
-the four ``test_clk`` registers, ``scan_frame`` and the four flops of the two
-reset synchronizers.
+reconstruction pipeline's lanes are spread to balance the rest. The chains
+hold 349 to 357 flops (2.3% apart). Eleven flops stay out of the chains:
+the four ``test_clk`` registers, ``scan_frame`` and the six flops of the
+three reset synchronizers (the core's, the ring's and the ring's copy of the
+core reset).
 
 In test mode every SRAM clock is stopped and each read-data register loads a
 bypass value made by XOR-ing the bank's address and write-data registers, so
@@ -493,7 +504,7 @@ datasheet recommends.
 Floorplan
 ---------
 
-The core is a 1.8:1 rectangle, 2273.6 by 1262.5 um, with its long side east to
+The core is a 1.8:1 rectangle, 2298.7 by 1277.6 um, with its long side east to
 west. The data flow sets the arrangement. Read ports face the search engines
 on the north edge, the fill stream and the ring come in from the south, and
 the reconstruction bus crosses from west to east. Nearly every wide bus runs
@@ -507,33 +518,35 @@ pins on one long edge. Turned by 90 degrees (the LEF allows it), a 256x64 bank
 becomes a column 118.78 um wide and 784.48 um tall, and a 256x32 bank one
 416.64 um tall, with the pins on a vertical edge. The columns stand in five
 back-to-back pairs, 4.8 um apart, the west macro placed R270 with its pins
-west and the east macro R90 with its pins east. Each channel between two pairs
-holds the bank registers of the two macros that face it.
+west and the east macro R90 with its pins east. Each pair of full banks holds
+the even-row and the odd-row bank of one position, and the half banks form the
+middle pair. Each channel between two pairs holds the bank registers of the two
+macros that face it.
 
 ==============  ============  =============================================
 item            width (um)    contents
 ==============  ============  =============================================
 west channel    about 100     F0's bank registers, reconstruction input
-pair 1          242.4         F0, F1
-channel 1       about 215     F1 and F2 registers
-pair 2          242.4         F2, F3
-channel 2       about 215     F3, H0 and H2 registers
+pair 1          242.4         F0, F4
+channel 1       about 220     F4 and F1 registers
+pair 2          242.4         F1, F5
+channel 2       about 220     F5, H0 and H2 registers
 pair 3          242.4         H0 over H2, H1 over H3
-channel 3       about 215     H1, H3 and F4 registers
-pair 4          242.4         F4, F5
-channel 4       about 215     F5 and F6 registers
-pair 5          242.4         F6, F7
+channel 3       about 220     H1, H3 and F2 registers
+pair 4          242.4         F2, F6
+channel 4       about 220     F6 and F3 registers
+pair 5          242.4         F3, F7
 east channel    about 100     F7's bank registers, reconstruction output
 ==============  ============  =============================================
 
 Each pair is moved by up to 30 um from its nominal place so that the power
 straps land on the banks' supply pins (see the power grid below), so the
-channels come out between 190 and 240 um. The half banks stand two to a
+channels come out between 182 and 238 um (182.5, 237.7, 237.7 and 232.9 um from west to east). The half banks stand two to a
 column, 10 um apart, 843.3 um tall in all, and set the height of the macro
 zone. The full-bank columns are centred in it. From south to north the core
 holds the south band (226.8 um: fill, decimators, BIST, ring node and
 registers, clocking, and the quarter banks), the macro zone (843.3 um), and
-the north band (192.4 um over the half banks and 221.8 um over the full banks:
+the north band (207.6 um over the half banks and 237.0 um over the full banks:
 read-port queues, set select, rotate, shift and response registers).
 
 The quarter banks Q0 and Q1 are not turned. They sit flush with the core's
@@ -566,8 +579,8 @@ Power grid
 ----------
 
 Signals use Metal1 to TopMetal1. The grid has Metal1 rails along the cell
-rows, TopMetal1 vertical straps over the whole core (8 um, VDD and VSS
-alternating every 30 um) and TopMetal2 horizontal straps (16 um pairs about
+rows, TopMetal1 vertical straps over the whole core (8 um, VDD and VSS pairs
+4 um apart every 60 um) and TopMetal2 horizontal straps (16 um pairs about
 every 60 um), which carry power alone. ``VDDARRAY!`` joins ``VDD``. VDD and
 VSS each enter at six TopMetal2 taps, three on the north edge and three on the
 south edge, one in the middle of each third. These taps are the only supply
@@ -597,8 +610,8 @@ sign-off holds.
 A rough estimate starts from the planned 110 mW at the typical corner (SRAMs
 about 55 mW at 49.6 pJ a 256x64 read, clocks and logic about 55 mW). At
 1.2 V that is 92 mA on each net, or 15.3 mA a tap. Each tap feeds one sixth
-of the core (757 by 630 um). We treat that as a half-disc of the same area
-(radius 551 um), loaded evenly and fed at the middle of its straight edge
+of the core (766 by 639 um). We treat that as a half-disc of the same area
+(radius 558 um), loaded evenly and fed at the middle of its straight edge
 through the top-metal mesh. Take straps 2.2 um wide every 75.6 um on both top
 metals, which cover 2.9% of each layer. TopMetal1 (0.021 ohm/sq) then acts as
 0.72 ohm/sq and TopMetal2 (0.0145 ohm/sq) as 0.50 ohm/sq, and the two
@@ -608,7 +621,7 @@ drop is
 .. code-block:: text
 
    V = I_tap * Rs / pi * (ln(R / r0) - 1/2)
-     = 15.3 mA * 0.60 / pi * (ln(551 / 5) - 0.5) = 12.3 mV
+     = 15.3 mA * 0.60 / pi * (ln(558 / 5) - 0.5) = 12.3 mV
 
 which is 1.0% of 1.2 V against the 1.6% limit, or 1.3% at 1.25 times the
 power against 2%. The Metal1 rails add well under a millivolt between straps,
@@ -693,7 +706,7 @@ enable is a register output or a few gates from one. The exceptions are the
 gates that take a request, a fill beat or a reconstruction beat, which see
 their port's valid input through at most one gate.
 
-The reconstruction bus has exactly two cycles from pin to pin across 2.27 mm.
+The reconstruction bus has exactly two cycles from pin to pin across 2.3 mm.
 Its end segments have only 3.175 ns each, so the two stages sit about 0.5 mm
 from their edges and the middle segment of about 1.3 mm takes a full cycle.
 
