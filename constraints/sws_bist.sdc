@@ -104,3 +104,9 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+
+# The core's reset clears the ring's copy of it asynchronously, and the ring registers
+# use that copy only through a synchronizer, so it is bounded like the crossings above.
+set core_reset_copy [get_pins {u_clocking.u_core_reset_ring_sync.stage*/RESET_B}]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to $core_reset_copy
+set_false_path -hold -from [get_clocks core_clk] -to $core_reset_copy

@@ -53,4 +53,4 @@ set_multicycle_path -hold 3 -end -from [get_ports scan_enable]
 # Reset synchronizers
 # In test mode the reset pins act directly and the synchronizer outputs are not
 # selected, so the synchronizer flops' recovery against test_clk does not matter.
-set_false_path -from [get_ports {core_rst_n ring_rst_n}] -to [get_pins {u_clocking.u_core_reset_sync.stage*/RESET_B u_clocking.u_ring_reset_sync.stage*/RESET_B}]
+set_false_path -from [get_ports {core_rst_n ring_rst_n}] -to [get_pins {u_clocking.u_core_reset_sync.stage*/RESET_B u_clocking.u_ring_reset_sync.stage*/RESET_B u_clocking.u_core_reset_ring_sync.stage*/RESET_B}]

@@ -29,7 +29,7 @@ NORTH = ["rd_*"]
 SOUTH = ["fill_*", "cfg_*", "scan_*", "test_mode", "core_clk", "ring_clk", "test_clk", "core_rst_n", "ring_rst_n"]
 WEST = ["recon_in_*"]
 EAST = ["recon_out_*"]
-NEVER_SCANNED = r"^u_clocking\.(phase_q|quiet_q|scan_shift|scan_frame|u_core_reset_sync|u_ring_reset_sync)"
+NEVER_SCANNED = r"^u_clocking\.(phase_q|quiet_q|scan_shift|scan_frame|u_core_reset_sync|u_ring_reset_sync|u_core_reset_ring_sync)"
 GROUP_GATES = {
     "u_clocking.u_core_group_gate_0.u_cell": 0,
     "u_clocking.u_core_group_gate_1.u_cell": 1,

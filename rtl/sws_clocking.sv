@@ -149,11 +149,12 @@ module sws_clocking (
     .rst_n_out (ring_rst_n_sync)
   );
 
-  // The ring registers learn of a core reset from this copy. Its assertion is
-  // asynchronous, so a core reset pulse of any width is seen for at least two ring edges.
+  // The ring registers learn of a core reset from this copy of the core's own reset. It
+  // falls at once, so a reset pulse of any width is seen, and stays low until the core has
+  // left reset and two ring edges have passed.
   sws_reset_sync u_core_reset_ring_sync (
     .clk       (ring_root_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n_sync),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n_ring)
   );

@@ -2,8 +2,9 @@
 // Control bits reach the core through two-flop synchronizers and status bits come back
 // the same way, except the BIST results, which the core holds while done is high and
 // which are captured here once, in the first ring cycle that sees done, and then held
-// until start is written 0. abort is kept here because it describes the ring's own
-// request, and a core reset seen here aborts a run that has not finished.
+// until start is written 0. The ring tracks each run that software opens, so done and
+// abort describe that run, and a core reset ends it here even when the core's own busy
+// was too short to cross.
 module sws_regs (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -49,19 +50,22 @@ module sws_regs (
   logic        checkerboard_q;
   logic        clear_q;
   logic        start_request_q;
-  logic        run_requested_q;
-  logic        run_open_q;
-  logic        abort_q;
   logic        ctrl_write;
-  logic        start_clear;
+  logic        run_start;
+  logic        run_stop;
 
   logic        busy_sync;
   logic        done_sync;
-  logic        busy_seen_q;
-  logic        busy_fell_q;
+  logic        busy_sync_q;
   logic        done_sync_q;
-  logic        done_rise;
+  logic        core_reset_seen;
+  logic        run_open_q;
+  logic        run_busy_q;
+  logic [2:0]  commit_q;
+  logic        done_accept;
+  logic        run_lost;
   logic        done_q;
+  logic        abort_q;
 
   logic        fail_q;
   logic [13:0] fail_banks_q;
@@ -77,7 +81,8 @@ module sws_regs (
 
   // Writable registers
   assign ctrl_write = reg_write && (reg_addr == BIST_CTRL_ADDR);
-  assign start_clear = ctrl_write && !reg_wdata[0];
+  assign run_start = ctrl_write && reg_wdata[0] && !start_q;
+  assign run_stop = ctrl_write && !reg_wdata[0];
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -133,25 +138,63 @@ module sws_regs (
     .q     ({done_sync, busy_sync})
   );
 
+  // Core reset seen on the ring clock
+  // core_rst_n_ring falls at once with the core reset, so it is synchronized again before
+  // any register here uses it.
+  sws_sync #(
+    .WIDTH (1)
+  ) u_core_reset_seen_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (!core_rst_n_ring),
+    .q     (core_reset_seen)
+  );
+
+  // Run tracking
+  // A run is open from the write that raises start until its done is kept, start is
+  // written 0 or a core reset is seen. Only a done that follows a rise of busy within the
+  // open run is taken, so a late done of a stopped run is never read as the next run's. The
+  // results are captured with that done, and kept only if no core reset is seen in the
+  // next three ring cycles, the longest a reset that cleared them before the capture
+  // takes to show here.
+  assign done_accept = done_sync && !done_sync_q && run_open_q && run_busy_q && commit_q == 3'd0;
+  assign run_lost = run_open_q && (run_stop || core_reset_seen);
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      busy_seen_q <= 1'b0;
-      busy_fell_q <= 1'b0;
+      busy_sync_q <= 1'b0;
       done_sync_q <= 1'b0;
+      run_open_q  <= 1'b0;
+      run_busy_q  <= 1'b0;
+      commit_q    <= 3'd0;
     end else begin
-      busy_seen_q <= busy_sync;
-      busy_fell_q <= busy_seen_q && !busy_sync;
+      busy_sync_q <= busy_sync;
       done_sync_q <= done_sync;
+      if (run_start) begin
+        run_open_q <= 1'b1;
+        run_busy_q <= 1'b0;
+        commit_q   <= 3'd0;
+      end else if (run_lost || commit_q[2]) begin
+        run_open_q <= 1'b0;
+        run_busy_q <= 1'b0;
+        commit_q   <= 3'd0;
+      end else begin
+        if (run_open_q && busy_sync && !busy_sync_q) begin
+          run_busy_q <= 1'b1;
+        end
+        if (done_accept) begin
+          commit_q <= 3'd1;
+        end else begin
+          commit_q <= {commit_q[1:0], 1'b0};
+        end
+      end
     end
   end
 
-  // A done that arrives while a core reset is seen belongs to results the reset has cleared
-  assign done_rise = done_sync && !done_sync_q && core_rst_n_ring;
-
   // BIST results
-  // The core holds them from the rise of done until its next run, so one capture in
-  // the first ring cycle of synchronized done is clear of any change. They are held
-  // here until start is written 0, through a core reset too.
+  // The core holds them from the rise of done until its next run, so one capture in the
+  // first ring cycle of synchronized done is clear of any change. They read 0 until done
+  // is set, and then hold until start is written 0, through a core reset too.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       done_q         <= 1'b0;
@@ -160,51 +203,34 @@ module sws_regs (
       diag_bank_q    <= 4'd0;
       diag_element_q <= 3'd0;
       diag_addr_q    <= 8'd0;
-    end else if (done_rise) begin
-      done_q         <= 1'b1;
+    end else if (run_start || run_stop) begin
+      done_q         <= 1'b0;
+      fail_q         <= 1'b0;
+      fail_banks_q   <= 14'd0;
+      diag_bank_q    <= 4'd0;
+      diag_element_q <= 3'd0;
+      diag_addr_q    <= 8'd0;
+    end else if (done_accept) begin
       fail_q         <= bist_fail;
       fail_banks_q   <= bist_fail_banks;
       diag_bank_q    <= bist_diag_bank;
       diag_element_q <= bist_diag_element;
       diag_addr_q    <= bist_diag_addr;
-    end else if (start_clear) begin
-      done_q         <= 1'b0;
-      fail_q         <= 1'b0;
-      fail_banks_q   <= 14'd0;
-      diag_bank_q    <= 4'd0;
-      diag_element_q <= 3'd0;
-      diag_addr_q    <= 8'd0;
+    end else if (commit_q[2] && !run_lost) begin
+      done_q         <= 1'b1;
     end
   end
 
   // Abort
-  // busy and done change on one core edge but cross separately, so they can arrive a
-  // ring cycle apart. done is therefore checked one cycle after busy falls. A run counts
-  // only once software has requested one since the ring reset, so the abort that a ring
-  // reset causes in the core is not reported. A core reset can end a run before its busy
-  // has crossed at all, so a run opened by a rising start and not yet done is also
-  // aborted when the core reset is seen here.
+  // Set when a write of start 0 or a core reset ends an open run, and cleared by any
+  // other write to BIST_CTRL. A ring reset ends a run in the core without one.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      run_requested_q <= 1'b0;
-      run_open_q      <= 1'b0;
-      abort_q         <= 1'b0;
-    end else begin
-      if (ctrl_write && reg_wdata[0]) begin
-        run_requested_q <= 1'b1;
-      end
-
-      if (ctrl_write && reg_wdata[0] && !start_q) begin
-        run_open_q <= 1'b1;
-      end else if (start_clear || done_rise || !core_rst_n_ring) begin
-        run_open_q <= 1'b0;
-      end
-
-      if ((busy_fell_q && !done_sync && !done_q && run_requested_q) || (run_open_q && !core_rst_n_ring)) begin
-        abort_q <= 1'b1;
-      end else if (ctrl_write) begin
-        abort_q <= 1'b0;
-      end
+      abort_q <= 1'b0;
+    end else if (run_lost) begin
+      abort_q <= 1'b1;
+    end else if (ctrl_write) begin
+      abort_q <= 1'b0;
     end
   end
 
@@ -224,11 +250,11 @@ module sws_regs (
       ID_ADDR:             reg_rdata = BLOCK_ID;
       SCRATCH_ADDR:        reg_rdata = scratch_q;
       BIST_CTRL_ADDR:      reg_rdata = {6'd0, checkerboard_q, start_q};
-      BIST_STATUS_ADDR:    reg_rdata = {4'd0, abort_q, fail_q, done_q, busy_sync};
-      BIST_FAIL_FULL_ADDR: reg_rdata = fail_banks_q[7:0];
-      BIST_FAIL_LOW_ADDR:  reg_rdata = {2'd0, fail_banks_q[13:8]};
-      BIST_DIAG_ADDR:      reg_rdata = {1'b0, diag_element_q, diag_bank_q};
-      BIST_DIAG_ADDR_ADDR: reg_rdata = diag_addr_q;
+      BIST_STATUS_ADDR:    reg_rdata = {4'd0, abort_q, fail_q && done_q, done_q, busy_sync};
+      BIST_FAIL_FULL_ADDR: reg_rdata = done_q ? fail_banks_q[7:0] : 8'd0;
+      BIST_FAIL_LOW_ADDR:  reg_rdata = done_q ? {2'd0, fail_banks_q[13:8]} : 8'd0;
+      BIST_DIAG_ADDR:      reg_rdata = done_q ? {1'b0, diag_element_q, diag_bank_q} : 8'd0;
+      BIST_DIAG_ADDR_ADDR: reg_rdata = done_q ? diag_addr_q : 8'd0;
       ERR_CTRL_ADDR:       reg_rdata = {7'd0, clear_q};
       ERR_STATUS_ADDR:     reg_rdata = {5'd0, restarting_sync, long_sync, short_sync};
       ERR_PORT_ADDR:       reg_rdata = {range_sync, release_sync};
