@@ -1,10 +1,17 @@
 // SRAM macros of the testbench: the kit's behavioural array behind each macro's pins, with pin checks
+// and a stuck bit that a test can plant
 
 // Findings of the pin checks, read by the bench's monitor
 package sws_tb_macro_pkg;
 
   string macro_faults [$];
   bit    macro_bist_enable [string];
+
+  // A stuck bit planted in every macro: bit stuck_bit of word stuck_address reads stuck_value
+  bit         stuck_on;
+  logic [7:0] stuck_address;
+  int         stuck_bit;
+  bit         stuck_value;
 
 endpackage
 
@@ -32,6 +39,9 @@ module sws_tb_sram #(
 
   import sws_tb_macro_pkg::*;
 
+  wire [WIDTH-1:0] array_data;
+  logic [7:0]      read_address;
+
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH (WIDTH),
     .P_ADDR_WIDTH (8)
@@ -43,7 +53,7 @@ module sws_tb_sram #(
     .A_ADDR      (A_ADDR),
     .A_DLY       (A_DLY),
     .A_DIN       (A_DIN),
-    .A_DOUT      (A_DOUT),
+    .A_DOUT      (array_data),
     .A_BM        (A_BM),
     .A_BIST_CLK  (A_BIST_CLK),
     .A_BIST_EN   (A_BIST_EN),
@@ -61,6 +71,15 @@ module sws_tb_sram #(
   wire       write = A_BIST_EN ? A_BIST_WEN : A_WEN;
   wire       read = A_BIST_EN ? A_BIST_REN : A_REN;
   wire [7:0] address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+
+  // Planted stuck bit
+  always @(posedge clock) begin
+    if (enable && read) read_address <= address;
+  end
+
+  assign A_DOUT = (stuck_on && read_address == stuck_address)
+                ? (array_data & ~(WIDTH'(1) << stuck_bit)) | (WIDTH'(stuck_value) << stuck_bit)
+                : array_data;
 
   // Write-through (A_REN high in a write) is an operation of its own in the datasheet. The March,
   // the fill and the ports only read or write, and its data reaches no port, so the bench

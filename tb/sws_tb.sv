@@ -1126,7 +1126,17 @@ module sws_tb;
   task automatic core_reset_pulse(int cycles, bit keep_offers = 1'b0);
     @(posedge core_clk);
     #(core_period * 0.37);
+    core_reset_assert(keep_offers);
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * 0.61);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Asserts the core reset at once. A pulse may fall between two core edges, so the live
+  // edges are counted again from here and not only from a sampled low.
+  task automatic core_reset_assert(bit keep_offers = 1'b0);
     core_rst_n = 1'b0;
+    core_live_edges = 0;
     model.core_reset();
     bist_may_hold = 1'b0;
     for (int p = 0; p < PORT_COUNT; p++) begin
@@ -1138,9 +1148,6 @@ module sws_tb;
     note("core reset");
     #0.01;
     if (checks_armed) check_quiet_outputs("just after core reset is asserted");
-    repeat (cycles) @(posedge core_clk);
-    #(core_period * 0.61);
-    core_rst_n = 1'b1;
   endtask
 
   task automatic check_ready_rise(string when);
@@ -1428,12 +1435,13 @@ module sws_tb;
     if (!status[0]) fail($sformatf("BIST not busy: %s", what));
   endtask
 
-  task automatic bist_expect_results(logic [7:0] status_expected, string what);
+  task automatic bist_expect_results(logic [7:0] status_expected, string what, logic [7:0] fail_full = 8'h00,
+                                     logic [7:0] fail_low = 8'h00, logic [7:0] diag = 8'h00, logic [7:0] diag_address = 8'h00);
     ring_expect(REG_BIST_STATUS, status_expected, 8'h0F, what);
-    ring_expect(REG_BIST_FAIL_FULL, 8'h00, 8'hFF, what);
-    ring_expect(REG_BIST_FAIL_LOW, 8'h00, 8'h3F, what);
-    ring_expect(REG_BIST_DIAG, 8'h00, 8'h7F, what);
-    ring_expect(REG_BIST_DIAG_ADDR, 8'h00, 8'hFF, what);
+    ring_expect(REG_BIST_FAIL_FULL, fail_full, 8'hFF, what);
+    ring_expect(REG_BIST_FAIL_LOW, fail_low, 8'h3F, what);
+    ring_expect(REG_BIST_DIAG, diag, 8'h7F, what);
+    ring_expect(REG_BIST_DIAG_ADDR, diag_address, 8'hFF, what);
   endtask
 
   // A full run that must pass; the caller has set up any traffic
@@ -2287,6 +2295,249 @@ module sws_tb;
     check_error_registers("end of the core reset test");
   endtask
 
+  // Three ring cycles span eight core cycles, so the count of ring edges modulo 3 sets the
+  // phase of the core clock against the next ring edge
+  task automatic ring_align(int phase);
+    do @(posedge ring_clk); while (ring_live_edges % 3 != phase);
+  endtask
+
+  // Returns just after the core edge that takes the start, where every ready falls
+  task automatic bist_wait_take(input int limit_cycles, input string what, output bit taken);
+    int cycles;
+    taken = 1'b0;
+    if (req_ready[PORT_FULL0] !== 1'b1) begin
+      fail($sformatf("full0 req_ready is %b before the start: %s", req_ready[PORT_FULL0], what));
+      return;
+    end
+    cycles = 0;
+    while (!taken && cycles < limit_cycles) begin
+      @(posedge core_clk);
+      #0.1;
+      cycles++;
+      taken = req_ready[PORT_FULL0] !== 1'b1;
+    end
+    if (!taken) begin
+      fail($sformatf("no start taken in %0d core cycles: %s", limit_cycles, what));
+      return;
+    end
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      if (req_ready[p] !== 1'b0) fail($sformatf("%s req_ready is %b at the take: %s", port_name(p), req_ready[p], what));
+    end
+    if (fill_tready !== 1'b0) fail($sformatf("fill_tready is %b at the take: %s", fill_tready, what));
+  endtask
+
+  // Core reset alone with clear set: a range error taken at the first live edge after the
+  // reset must never reach ERR_PORT
+  task automatic test_core_reset_clear();
+    realtime start;
+    int resets;
+
+    start = $realtime;
+    resets = 0;
+    ring_write(REG_ERR_CTRL, 8'h01);
+    ring_wait(6);
+    model.set_clear(1'b1);
+    wait_core(400);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      for (int phase = 1; phase <= 8; phase++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          clear_through_reset(p, phase, offset, 1'b0);
+          clear_through_reset(p, phase, offset, 1'b1);
+          resets += 2;
+        end
+      end
+    end
+    ring_expect(REG_ERR_CTRL, 8'h01);
+    note($sformatf("clear through core resets: %0d resets in %.1f us", resets, ($realtime - start) / 1000.0));
+  endtask
+
+  // The reset falls a few ns after the phase-th core edge that follows a ring edge, and a
+  // stream of back-to-back packets reads ERR_PORT from offset ring cycles after that ring edge.
+  // A packet samples the register once every four ring cycles, so the four offsets leave no
+  // ring cycle unread.
+  task automatic clear_through_reset(int p, int phase, int offset, bit long_pulse);
+    logic [7:0] bytes [$];
+    logic [7:0] received [$];
+    longint accepted;
+    string pulse;
+    string what;
+
+    if (long_pulse) pulse = "3-cycle";
+    else pulse = "3 ns";
+    what = $sformatf("under clear, %s range error at the first live edge after a %s core reset (phase %0d, offset %0d)",
+                     port_name(p), pulse, phase, offset);
+    for (int i = 0; i < 6; i++) bytes = {bytes, RING_READ, 8'h00, REG_ERR_PORT, 8'h00};
+    accepted = accept_count[p];
+    @(posedge ring_clk);
+    fork
+      begin
+        ring_wait(offset);
+        ring_transfer(bytes, received);
+      end
+      begin
+        repeat (phase) @(posedge core_clk);
+        #(core_period * 0.3);
+        core_reset_assert();
+        port_read(p, x_limit(p) + 1, 0);
+        if (long_pulse) begin
+          repeat (3) @(posedge core_clk);
+          #(core_period * 0.61);
+        end else begin
+          #3.0;
+        end
+        core_rst_n = 1'b1;
+      end
+    join
+
+    for (int i = 0; i < 6 && 4 * i + 3 < received.size(); i++) begin
+      if (received[4 * i + 3] !== 8'h00) fail($sformatf("ERR_PORT reads %h in read %0d of 6, 00 expected %s", received[4 * i + 3], i + 1, what));
+    end
+    if (accept_count[p] != accepted + 1) fail($sformatf("%s took %0d requests, 1 expected: %s", port_name(p), accept_count[p] - accepted, what));
+  endtask
+
+  // A core reset sets abort however soon after the take it comes, and also at the edge of done
+  task automatic test_core_reset_abort();
+    realtime delays [5] = '{1.5, 5.5, 9.5, 13.5, 17.0};
+    realtime start;
+    int trial;
+
+    start = $realtime;
+    trial = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      foreach (delays[d]) begin
+        bist_take_reset(phase, delays[d], trial % 2 == 0 ? 0 : 4);
+        trial++;
+      end
+    end
+    bist_reset_at_done();
+    note($sformatf("abort through core resets: %0d runs in %.1f us", trial + 2, ($realtime - start) / 1000.0));
+  endtask
+
+  // The reset comes delay ns after the take, for 3 ns or for cycles core cycles
+  task automatic bist_take_reset(int phase, realtime delay, int cycles);
+    string what;
+    bit taken;
+
+    what = $sformatf("after a core reset %.1f ns after the take (phase %0d, %s)", delay, phase,
+                     cycles > 0 ? $sformatf("%0d cycles", cycles) : "3 ns");
+    ring_align(phase);
+    fork
+      ring_write(REG_BIST_CTRL, 8'h01);
+      begin
+        bist_wait_take(400, what, taken);
+        if (taken) begin
+          #(delay - 0.1);
+          core_reset_assert();
+          if (cycles > 0) begin
+            repeat (cycles) @(posedge core_clk);
+            #(core_period * 0.61);
+          end else begin
+            #3.0;
+          end
+          core_rst_n = 1'b1;
+        end
+      end
+    join
+
+    wait_core(20);
+    ring_wait(10);
+    ring_expect(REG_BIST_STATUS, 8'h08, 8'h0F, what);
+    ring_wait(40);
+    ring_expect(REG_BIST_STATUS, 8'h08, 8'h0F, {"40 ring cycles later, ", what});
+    ring_write(REG_BIST_CTRL, 8'h00);
+    ring_expect(REG_BIST_STATUS, 8'h00, 8'h0F, {"once start is written 0, ", what});
+  endtask
+
+  // The readies are registers and rise one edge after done. A reset 0.1 ns after the edge
+  // before them comes before any ring edge has seen done, so the run counts as aborted.
+  task automatic bist_reset_at_done();
+    logic [7:0] status;
+    bit taken;
+    int run_edges;
+
+    // Length of a run from the take to the rise of the readies
+    run_edges = 0;
+    fork
+      ring_write(REG_BIST_CTRL, 8'h01);
+      begin
+        bist_wait_take(400, "measured run", taken);
+        while (taken && req_ready[PORT_FULL0] !== 1'b1 && run_edges < 4000) begin
+          @(posedge core_clk);
+          #0.1;
+          run_edges++;
+        end
+      end
+    join
+    bist_poll(status, 200, "measured run");
+    bist_expect_results(8'h02, "after the measured run");
+    ring_write(REG_BIST_CTRL, 8'h00);
+    ring_wait(10);
+
+    // Same run, reset at done
+    fork
+      ring_write(REG_BIST_CTRL, 8'h01);
+      begin
+        bist_wait_take(400, "run cut at done", taken);
+        if (taken) begin
+          repeat (run_edges - 1) @(posedge core_clk);
+          #0.1;
+          if (req_ready[PORT_FULL0] !== 1'b0) fail($sformatf("full0 req_ready is %b an edge before the run's %0d edges", req_ready[PORT_FULL0], run_edges));
+          core_reset_assert();
+          repeat (3) @(posedge core_clk);
+          #(core_period * 0.61);
+          core_rst_n = 1'b1;
+        end
+      end
+    join
+    ring_wait(20);
+    ring_expect(REG_BIST_STATUS, 8'h08, 8'h0F, "after a core reset at done");
+    ring_wait(40);
+    ring_expect(REG_BIST_STATUS, 8'h08, 8'h0F, "40 ring cycles after a core reset at done");
+    ring_write(REG_BIST_CTRL, 8'h00);
+    ring_expect(REG_BIST_STATUS, 8'h00, 8'h0F, "once start is written 0 after a core reset at done");
+  endtask
+
+  // BIST results of a finished run survive a core reset alone until start is written 0
+  task automatic test_core_reset_results();
+    logic [7:0] status;
+    realtime start;
+
+    start = $realtime;
+
+    // Passing run
+    bist_run(8'h01, "passing run");
+    core_reset_pulse(3);
+    ring_wait(20);
+    bist_expect_results(8'h02, "20 ring cycles after a core reset that follows a passing run");
+    ring_wait(60);
+    bist_expect_results(8'h02, "80 ring cycles after a core reset that follows a passing run");
+    ring_write(REG_BIST_CTRL, 8'h00);
+    ring_wait(10);
+    bist_expect_results(8'h00, "once start is written 0 after a passing run");
+
+    // Failing run. The solid background finds a stuck-at-1 bit in M1, and with the bit in
+    // all 14 banks at once the lowest bank wins the diagnosis.
+    stuck_address = 8'h93;
+    stuck_bit = 5;
+    stuck_value = 1'b1;
+    stuck_on = 1'b1;
+    ring_write(REG_BIST_CTRL, 8'h01);
+    bist_wait_busy(400, "failing run");
+    bist_poll(status, 200, "failing run");
+    stuck_on = 1'b0;
+    ring_wait(4);
+    bist_expect_results(8'h06, "after the failing run", 8'hFF, 8'h3F, 8'h10, 8'h93);
+    core_reset_pulse(3);
+    ring_wait(20);
+    bist_expect_results(8'h06, "20 ring cycles after a core reset that follows a failing run", 8'hFF, 8'h3F, 8'h10, 8'h93);
+    ring_wait(60);
+    bist_expect_results(8'h06, "80 ring cycles after a core reset that follows a failing run", 8'hFF, 8'h3F, 8'h10, 8'h93);
+    ring_write(REG_BIST_CTRL, 8'h00);
+    ring_wait(10);
+    bist_expect_results(8'h00, "once start is written 0 after a failing run");
+    note($sformatf("results through core resets: %.1f us", ($realtime - start) / 1000.0));
+  endtask
+
   // Ring reset alone in mid-traffic
   task automatic test_ring_reset();
     logic [7:0] value;
@@ -2703,7 +2954,16 @@ module sws_tb;
   initial begin wait (test_started); if (test_name == "bist") begin test_bist(); test_finished = 1'b1; end end
   initial begin wait (test_started); if (test_name == "framing") begin test_framing(); test_finished = 1'b1; end end
   initial begin wait (test_started); if (test_name == "recon") begin test_recon(); test_finished = 1'b1; end end
-  initial begin wait (test_started); if (test_name == "core_reset") begin test_core_reset(); test_finished = 1'b1; end end
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_core_reset_clear();
+      test_core_reset_abort();
+      test_core_reset_results();
+      test_finished = 1'b1;
+    end
+  end
   initial begin wait (test_started); if (test_name == "ring_reset") begin test_ring_reset(); test_finished = 1'b1; end end
   initial begin wait (test_started); if (test_name == "errors") begin test_errors(); test_finished = 1'b1; end end
   initial begin wait (test_started); if (test_name == "ring") begin test_ring(); test_finished = 1'b1; end end
@@ -2805,7 +3065,7 @@ module sws_tb;
 
     case (test_name)
       "workload": watchdog_ns = 400_000;
-      "ahead", "random": watchdog_ns = 600_000;
+      "ahead", "random", "core_reset": watchdog_ns = 600_000;
       default: watchdog_ns = 400_000;
     endcase
     fork
@@ -2825,8 +3085,8 @@ module sws_tb;
     power_on_reset();
     note($sformatf("test %s, seed %0d, core clock %.3f ns", test_name, seed, core_period));
     case (test_name)
-      "workload", "conflict", "backpressure", "ahead", "bist", "framing", "recon", "core_reset", "ring_reset", "errors",
-      "ring", "random": begin
+      "workload", "conflict", "backpressure", "ahead", "bist", "framing", "recon", "core_reset", "ring_reset",
+      "errors", "ring", "random": begin
         test_started = 1'b1;
         wait (test_finished);
       end
