@@ -7,7 +7,9 @@ the floorplan, and the revised floorplan and its power grid were reviewed the
 same way, which found V1 to V6. The anchored placement of runs P13 to P16
 (bank registers beside their pins, the reconstruction stages at the west and
 east edges, Metal5 over the banks held to its free tracks) was reviewed
-against the specification alone, which found W1 to W7. Every fault is fixed in the specification or
+against the specification alone, which found W1 to W7. The ring registers'
+BIST status and their view of a core reset alone were reviewed the same way
+after they were changed, which found X1 to X6. Every fault is fixed in the specification or
 has its reason for no fix, and the last column names the testbench run
 (``+test=NAME``), model or check that covers it, with "planned" where that
 check needs the routed design.
@@ -352,3 +354,70 @@ check needs the routed design.
      - static IR of the workload on run R20: 0.378% on VDD and 0.404% on
        VSS, the worst nodes in channel 1 and channel 3, not at the edges
 
+   * - **X1** A late ``done`` of a stopped run is read as the next run's.
+     - A passing run. ``start`` 0 is written about 10 ns before the core's
+       ``done``, the core still finishes, and the ring captures ``done``
+       after the write. The next run's write of ``start`` 1 does not clear
+       it, so the first poll of a run on a failing memory reads 0x03 (done,
+       no fail) with zero results.
+     - high
+     - The ring opens a run with the write that raises ``start``, which
+       clears the results, and takes a ``done`` only after a rise of
+       ``busy`` within the open run. A write of ``start`` 0 that ends an
+       open run sets ``abort``.
+     - bench ``bist`` (stops from 8 ns before to 37 ns after the core's
+       ``done``, then a failing run)
+   * - **X2** The ring used its copy of the core reset, asserted
+       asynchronously, as data.
+     - A core reset clears a failing run's results just before the ring's
+       capture edge and reaches the ring's copy just after it: ``done`` with
+       fail 0 and zero flags. Skew between the copy's loads can also leave
+       neither ``done`` nor ``abort``.
+     - high
+     - The copy is synchronized again before use, and a captured ``done``
+       is kept only if no core reset is seen in the next three ring cycles.
+     - reasoning, since the case needs gate delays to simulate. In zero
+       delay, core resets from 80 ns before to 88 ns after ``done`` gave
+       ``abort`` or ``done`` with the right results in a bench of the
+       review's own (not kept), and bench ``core_reset`` checks one at
+       ``done``
+   * - **X3** The abort of a cancelled run lands on the next run.
+     - ``start`` 0 and ``start`` 1 in consecutive packets mid-run. The busy
+       fall of the stopped run reaches the ring after the second write, so
+       the new run reads 0x09 and ends 0x0A.
+     - medium
+     - ``abort`` is set by the write of ``start`` 0 itself (X1).
+     - bench ``bist`` (both writes back to back, with and without a read
+       between them)
+   * - **X4** A core reset that ends just before the opening write gives
+       ``done`` and ``abort`` together.
+     - The core leaves reset while ``start`` is crossing, sees it low, arms
+       and takes it. The ring has set ``abort`` and then also takes the
+       run's ``done``: 0x0A.
+     - medium
+     - A run ended by a core reset is closed on the ring side, so its
+       ``done`` is never taken. The interface description says the core may
+       still run the March.
+     - bench ``core_reset`` (releases from 58 ns before to 17 ns after the
+       opening write)
+   * - **X5** A start written before the core clock runs is lost without
+       ``abort``.
+     - Power-up with both resets released and ``core_clk`` stopped. The
+       ring's copy of the core reset is released by the ring clock alone, so
+       a write of ``start`` 1 sees no reset. The core wakes with ``start``
+       high, never arms, and ``BIST_STATUS`` reads 0x00 for ever.
+     - low
+     - The copy is cleared by the core's synchronized reset, which stays
+       low until the core clock has run, so the run ends with ``abort``.
+     - bench ``core_reset`` (start written under a held core reset, and
+       with the core clock stopped through both resets)
+   * - **X6** The floorplan check and the capture constraints miss the new
+       synchronizer.
+     - ``u_core_reset_ring_sync`` is on the ring's root clock, so the flow
+       leaves it out of the chains, but the floorplan and scan check did not
+       list it as left out by design, and the capture-mode false path from
+       the reset ports did not reach its reset pins.
+     - low
+     - Both list it.
+     - ``make flow-check`` in CI; sign-off ``slack`` in capture mode on the
+       routed block (not yet run)

@@ -461,15 +461,28 @@ through a core reset, or after a finished run, starts nothing. A run:
 6. The ports and the fill resume inside the window restart, so the first
    beat taken is the next one with ``fill_tuser``.
 
-``done``, ``fail`` and the diagnosis hold until ``start`` is written 0, also
-through a core reset. If ``start`` is written 0 during a run, the run stops at
-once, the banks leave BIST mode by step 5, and ``abort`` is set. If it is
-written 0 as the March ends, either ``done`` or ``abort`` is set. A core reset
-after ``start`` is written 1 and before ``done`` has reached the ring aborts
-the run, loses the result and sets ``abort``. ``abort`` then reads 1 until the
-next write to ``BIST_CTRL``. A ring reset also aborts a run but leaves
-``abort`` at 0. ``checkerboard`` is read when a run starts. After a run
-the banks hold the last background written, so all zeros for the solid
+The ring registers follow each run that software opens, from the write that
+changes ``start`` from 0 to 1. That write clears ``done``, ``fail``, the
+diagnosis and ``abort``. ``done`` is set a few ring cycles after step 5, and
+the result registers read 0 until then. ``done``, ``fail`` and the diagnosis
+then hold until ``start`` is written 0, also through a core reset.
+
+A run that is open, without ``done`` set, ends with ``abort`` in two cases:
+
+* ``start`` is written 0. The core stops the March at once and the banks
+  leave BIST mode by step 5. If the write comes as the March ends, the run
+  ends with either ``done`` (cleared again by that write) or ``abort``,
+  never both.
+* A core reset comes, or the core is held in reset when the run is opened.
+  The result is not reported, even where the core leaves reset in time to
+  take the start and runs the March (a core reset that ends within about
+  three ring cycles of the opening write). ``busy`` can then read 1 beside
+  ``abort``, but ``done`` is not set.
+
+``abort`` reads 1 until the next write to ``BIST_CTRL``. A ring reset also
+stops a run in the core, but leaves ``abort`` at 0.
+
+``checkerboard`` is read when a run starts. After a run the banks hold the last background written, so all zeros for the solid
 background.
 
 Resets alone

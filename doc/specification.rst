@@ -354,18 +354,26 @@ through two-flop synchronizers that have no reset, so a core reset alone
 leaves the core with the ring's values from its first live edge. Single
 status bits (``busy``, ``done``, ``fail``, the error bits and ``rd_restart``)
 come back through synchronizers of their own. The multi-bit BIST results are
-held stable by the core while ``done`` is high, and the ring side takes them
-once, in the ring cycle in which its synchronized ``done`` rises, and holds
-them with ``done`` until ``start`` is written 0, through a core reset too.
+held stable by the core while ``done`` is high.
 
-``abort`` is kept in the ring domain. It is set when the synchronized
-``busy`` falls while ``done`` is low, and when a core reset is seen while a
-run is open, from a write that raises ``start`` until ``done`` arrives. A
-core reset can end a run before its ``busy`` has been sampled by the ring at
-all, so the ring learns of the reset itself, from a copy of ``core_rst_n``
-that is asserted asynchronously and released on the ring clock. A run started
-by a write that comes within two ring cycles after a core reset ends can read
-both ``abort`` and, once the run ends, ``done``.
+The ring side follows each run that software opens with a write that raises
+``start``, so that ``done`` and ``abort`` always describe that run. It takes a
+``done`` only after it has seen ``busy`` rise within the open run, so a late
+``done`` of a stopped run is never read as the next one's. The results are
+captured in the ring cycle in which the synchronized ``done`` rises, and
+``done`` is set three ring cycles later unless a core reset has been seen in
+between. That is the longest a reset that cleared the core's results just
+before the capture takes to show on the ring side. ``abort`` is set when a
+write of ``start`` 0 or a core reset ends an open run, at once on the ring
+side, so it never lands on the next run. A core reset can end a run before
+its ``busy`` has crossed at all, so the ring learns of the reset itself, from
+a copy of the core's synchronized reset that is cleared asynchronously,
+released on the ring clock, and synchronized again before use. The copy stays
+low until the core has left reset, so a run opened while the core is held in
+reset, or before its clock runs, ends in ``abort``. A core reset that ends a
+few ring cycles before the opening write can let the core take the start
+while the ring has already ended the run. The core then runs the March with
+``busy`` showing, but its result is not reported.
 
 Resets
 ------

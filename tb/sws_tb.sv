@@ -225,14 +225,19 @@ module sws_tb;
   // ---------------------------------------------------------------------------
   // Clocks
 
+  // A stopped core clock skips whole periods, so its edges stay on the same grid
+  bit core_clock_stopped;
+
   initial begin : core_clock
+    bit pulse;
     core_clk = 1'b0;
     #1;
     forever begin
       #(core_period / 2.0 - 0.05);
-      ->core_sample;
+      pulse = !core_clock_stopped;
+      if (pulse) ->core_sample;
       #0.05;
-      core_clk = 1'b1;
+      if (pulse) core_clk = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
     end
@@ -1465,6 +1470,34 @@ module sws_tb;
     end
   endtask
 
+  // Polls BIST_STATUS from the take until the readies rise at the end of the run, then
+  // expects the run's results. done reaches the ring several ring cycles after the readies
+  // rise, so a read that sees done, fail or abort while they are still low is wrong.
+  task automatic bist_poll_to_end(input string what, input logic [7:0] status_expected, input logic [7:0] fail_full = 8'h00,
+                                  input logic [7:0] fail_low = 8'h00, input logic [7:0] diag = 8'h00,
+                                  input logic [7:0] diag_address = 8'h00);
+    logic [7:0] status;
+    bit clean;
+    int polls;
+
+    clean = 1'b1;
+    polls = 0;
+    while (req_ready[PORT_FULL0] !== 1'b1 && polls < 40) begin
+      ring_read(REG_BIST_STATUS, status);
+      polls++;
+      if (clean && req_ready[PORT_FULL0] !== 1'b1 && (status & 8'h0E) !== 8'h00) begin
+        fail($sformatf("BIST_STATUS reads %h while the March runs, after %0d polls: %s", status, polls, what));
+        clean = 1'b0;
+      end
+      ring_wait(60);
+    end
+    if (req_ready[PORT_FULL0] !== 1'b1) fail($sformatf("run still going after %0d polls: %s", polls, what));
+    ring_wait(10);
+    bist_expect_results(status_expected, what, fail_full, fail_low, diag, diag_address);
+    bist_may_hold = 1'b0;
+    bist_release_edge = core_edge + 20;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Background ring traffic
 
@@ -2119,6 +2152,121 @@ module sws_tb;
     wait_ports_idle(2000, "reads after the run under reads");
   endtask
 
+  // start written 0 near the end of a run: the stopped run leaves no done behind, so the
+  // next run, on a memory with a stuck bit, reads done only once it has finished
+  task automatic test_bist_stop_at_done();
+    realtime start;
+    int run_edges;
+    int trials;
+
+    start = $realtime;
+    restart_rise_allowed = 1'b1;
+    bist_measure_run(run_edges, "run measured before the stops at done");
+    if (restart_rise_allowed) fail("no window restart around the measured run");
+    restart_rise_allowed = 1'b0;
+
+    // Each phase puts the core's done at its own distance from the ring edges, and the
+    // stop lands on the first, second or third ring edge from 10 ns before done
+    trials = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int edge_index = 0; edge_index < 3; edge_index++) begin
+        bist_stop_at_done(phase, edge_index, run_edges);
+        trials++;
+      end
+    end
+    note($sformatf("stops at done: %0d runs in %.1f us", 2 * trials + 1, ($realtime - start) / 1000.0));
+  endtask
+
+  task automatic bist_stop_at_done(int phase, int edge_index, int run_edges);
+    logic [7:0] status;
+    realtime take_time;
+    realtime done_time;
+    realtime stop_time;
+    bit taken;
+    string what;
+
+    ring_align(phase);
+    fork
+      ring_write(REG_BIST_CTRL, 8'h01);
+      begin
+        bist_wait_take(400, "run stopped at done", taken);
+        take_time = $realtime - 0.1;
+      end
+    join
+    if (!taken) return;
+
+    // Stop write
+    // A packet started at a ring edge writes its register at the fifth edge after it.
+    done_time = take_time + (run_edges - 1) * core_period;
+    #(done_time - 10.0 + (edge_index - 5) * ring_period - $realtime);
+    @(posedge ring_clk);
+    stop_time = $realtime + 5 * ring_period;
+    what = $sformatf("after start is written 0 %.1f ns from the core's done (phase %0d)", stop_time - done_time, phase);
+    ring_write(REG_BIST_CTRL, 8'h00);
+    ring_wait(20);
+    ring_read(REG_BIST_STATUS, status);
+    if ((status & 8'h0F) !== 8'h00 && (status & 8'h0F) !== 8'h08) fail($sformatf("BIST_STATUS reads %h, 00 or 08 expected %s", status, what));
+
+    // Failing run
+    stuck_address = 8'h93;
+    stuck_bit = 5;
+    stuck_value = 1'b1;
+    stuck_on = 1'b1;
+    fork
+      ring_write(REG_BIST_CTRL, 8'h01);
+      bist_wait_take(400, {"failing run ", what}, taken);
+    join
+    if (taken) bist_poll_to_end({"failing run ", what}, 8'h06, 8'hFF, 8'h3F, 8'h10, 8'h93);
+    stuck_on = 1'b0;
+    ring_write(REG_BIST_CTRL, 8'h00);
+  endtask
+
+  // start written 0 and then 1 in consecutive packets in the middle of a run, with and
+  // without a read of BIST_STATUS between them
+  task automatic test_bist_restart();
+    realtime start;
+
+    start = $realtime;
+    bist_restart(1'b0);
+    bist_restart(1'b1);
+    note($sformatf("restarts in mid-run: %.1f us", ($realtime - start) / 1000.0));
+  endtask
+
+  task automatic bist_restart(bit read_between);
+    logic [7:0] bytes [$];
+    logic [7:0] received [$];
+    logic [7:0] status;
+    bit taken;
+    string what;
+
+    what = read_between ? "after start is written 0, BIST_STATUS read and start written 1 in mid-run"
+                        : "after start is written 0 and 1 back to back in mid-run";
+    fork
+      ring_write(REG_BIST_CTRL, 8'h01);
+      bist_wait_take(400, what, taken);
+    join
+    if (!taken) return;
+    wait_core(400);
+
+    // Packets back to back
+    bytes = '{RING_WRITE, 8'h00, REG_BIST_CTRL, 8'h00};
+    if (read_between) bytes = {bytes, RING_READ, 8'h00, REG_BIST_STATUS, 8'h00};
+    bytes = {bytes, RING_WRITE, 8'h00, REG_BIST_CTRL, 8'h01, RING_READ, 8'h00, REG_BIST_STATUS, 8'h00};
+    ring_transfer(bytes, received);
+    if (received.size() == bytes.size()) begin
+      if (read_between) begin
+        status = received[7];
+        if ((status & 8'h0E) !== 8'h08) fail($sformatf("BIST_STATUS reads %h between the writes, abort alone expected %s", status, what));
+      end
+      status = received[received.size() - 1];
+      if ((status & 8'h0E) !== 8'h00) fail($sformatf("BIST_STATUS reads %h just after start is written 1, %s", status, what));
+    end
+
+    ring_wait(40);
+    bist_poll_to_end(what, 8'h02);
+    ring_write(REG_BIST_CTRL, 8'h00);
+  endtask
+
   // Framing errors, a core reset inside a column, and the restart of a loaded window
   task automatic test_framing();
     int unsigned serial;
@@ -2451,27 +2599,10 @@ module sws_tb;
   // The readies are registers and rise one edge after done. A reset 0.1 ns after the edge
   // before them comes before any ring edge has seen done, so the run counts as aborted.
   task automatic bist_reset_at_done();
-    logic [7:0] status;
     bit taken;
     int run_edges;
 
-    // Length of a run from the take to the rise of the readies
-    run_edges = 0;
-    fork
-      ring_write(REG_BIST_CTRL, 8'h01);
-      begin
-        bist_wait_take(400, "measured run", taken);
-        while (taken && req_ready[PORT_FULL0] !== 1'b1 && run_edges < 4000) begin
-          @(posedge core_clk);
-          #0.1;
-          run_edges++;
-        end
-      end
-    join
-    bist_poll(status, 200, "measured run");
-    bist_expect_results(8'h02, "after the measured run");
-    ring_write(REG_BIST_CTRL, 8'h00);
-    ring_wait(10);
+    bist_measure_run(run_edges, "measured run");
 
     // Same run, reset at done
     fork
@@ -2495,6 +2626,29 @@ module sws_tb;
     ring_expect(REG_BIST_STATUS, 8'h08, 8'h0F, "40 ring cycles after a core reset at done");
     ring_write(REG_BIST_CTRL, 8'h00);
     ring_expect(REG_BIST_STATUS, 8'h00, 8'h0F, "once start is written 0 after a core reset at done");
+  endtask
+
+  // Length of a passing run from the take to the rise of the readies, in core edges
+  task automatic bist_measure_run(output int run_edges, input string what);
+    logic [7:0] status;
+    bit taken;
+
+    run_edges = 0;
+    fork
+      ring_write(REG_BIST_CTRL, 8'h01);
+      begin
+        bist_wait_take(400, what, taken);
+        while (taken && req_ready[PORT_FULL0] !== 1'b1 && run_edges < 4000) begin
+          @(posedge core_clk);
+          #0.1;
+          run_edges++;
+        end
+      end
+    join
+    bist_poll(status, 200, what);
+    bist_expect_results(8'h02, {"after the ", what});
+    ring_write(REG_BIST_CTRL, 8'h00);
+    ring_wait(10);
   endtask
 
   // BIST results of a finished run survive a core reset alone until start is written 0
@@ -2536,6 +2690,119 @@ module sws_tb;
     ring_wait(10);
     bist_expect_results(8'h00, "once start is written 0 after a failing run");
     note($sformatf("results through core resets: %.1f us", ($realtime - start) / 1000.0));
+  endtask
+
+  // Core resets released from 60 ns before to 20 ns after the write that opens a run. A
+  // run that the core takes after such a reset is either reported or lost, and a lost one
+  // never reads done.
+  task automatic test_core_reset_open();
+    realtime start;
+    int trial;
+
+    // Every offset is 1.7 ns off the ring edges and 1.25 ns off the core edges, so no
+    // release meets a clock edge
+    start = $realtime;
+    trial = 0;
+    for (realtime release_offset = -58.3; release_offset < 20.0; release_offset += 5.0) begin
+      bist_open_reset(trial % 3, release_offset, trial % 2 == 0 ? 3.0 : 4 * core_period);
+      trial++;
+    end
+    note($sformatf("core resets at the opening write: %0d runs in %.1f us", trial, ($realtime - start) / 1000.0));
+  endtask
+
+  task automatic bist_open_reset(int phase, realtime release_offset, realtime width);
+    logic [7:0] status;
+    realtime write_time;
+    bit running;
+    int cycles;
+    string what;
+
+    what = $sformatf("after a core reset of %.1f ns released %.1f ns from the opening write (phase %0d)", width,
+                     release_offset, phase);
+    // The packet writes BIST_CTRL at the fifth ring edge from here
+    ring_align(phase);
+    write_time = $realtime + 5 * ring_period;
+    fork
+      ring_write(REG_BIST_CTRL, 8'h01);
+      begin
+        #(write_time + release_offset - width - $realtime);
+        core_reset_assert();
+        bist_may_hold = 1'b1;
+        #(width);
+        core_rst_n = 1'b1;
+      end
+    join
+
+    // The core has taken the start by now if it ever will
+    ring_wait(10);
+    running = req_ready[PORT_FULL0] !== 1'b1;
+    ring_read(REG_BIST_STATUS, status);
+    if (status[1] !== 1'b0) fail($sformatf("BIST_STATUS reads %h at the start of the run %s", status, what));
+    cycles = 0;
+    while (req_ready[PORT_FULL0] !== 1'b1 && cycles < 4000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (req_ready[PORT_FULL0] !== 1'b1) fail($sformatf("full0 req_ready still low after %0d cycles %s", cycles, what));
+
+    ring_wait(80);
+    ring_read(REG_BIST_STATUS, status);
+    if (status[3:0] === 4'h2 && running) begin
+      bist_expect_results(8'h02, {"80 ring cycles after the end of a run ", what});
+    end else if (status[3:0] !== 4'h8 && running) begin
+      fail($sformatf("BIST_STATUS reads %h 80 ring cycles after the end of the run, 02 or 08 expected %s", status, what));
+    end else if (status[3:0] !== 4'h8) begin
+      fail($sformatf("BIST_STATUS reads %h with no run taken, 08 expected %s", status, what));
+    end
+    ring_write(REG_BIST_CTRL, 8'h00);
+    ring_expect(REG_BIST_STATUS, 8'h00, 8'h0F, {"once start is written 0 ", what});
+  endtask
+
+  // start written 1 while the core is held in reset, first with the core clock running
+  // and then with it stopped through both resets
+  task automatic test_core_reset_held_start();
+    realtime start;
+
+    start = $realtime;
+
+    // Core reset held for 3 us
+    @(posedge ring_clk);
+    #(ring_period * 0.3);
+    core_reset_assert();
+    ring_wait(10);
+    ring_write(REG_BIST_CTRL, 8'h01);
+    ring_wait(20);
+    ring_expect(REG_BIST_STATUS, 8'h08, 8'h0F, "with start written 1 under a core reset");
+    ring_wait(120);
+    #(ring_period * 0.3);
+    core_rst_n = 1'b1;
+    bist_held_start_end("a core reset held through the start write");
+
+    // Both resets with the core clock stopped
+    ring_acquire();
+    core_clock_stopped = 1'b1;
+    #(ring_period * 0.3);
+    core_reset_assert();
+    ring_reset_hold(3);
+    core_rst_n = 1'b1;
+    ring_lock = 1'b0;
+    ring_wait(RING_DEAD_EDGES + 4);
+    ring_write(REG_BIST_CTRL, 8'h01);
+    ring_wait(20);
+    ring_expect(REG_BIST_STATUS, 8'h08, 8'h0F, "with start written 1 while the core clock is stopped after both resets");
+    ring_wait(20);
+    core_clock_stopped = 1'b0;
+    bist_held_start_end("both resets released with the core clock stopped");
+    note($sformatf("start under a core reset: %.1f us", ($realtime - start) / 1000.0));
+  endtask
+
+  // No run and abort kept once the core is out of reset
+  task automatic bist_held_start_end(string what);
+    ring_wait(80);
+    ring_expect(REG_BIST_STATUS, 8'h08, 8'h0F, {"80 ring cycles after ", what});
+    if (req_ready[PORT_FULL0] !== 1'b1) fail($sformatf("full0 req_ready is %b 80 ring cycles after %s", req_ready[PORT_FULL0], what));
+    ring_write(REG_BIST_CTRL, 8'h00);
+    ring_expect(REG_BIST_STATUS, 8'h00, 8'h0F, {"once start is written 0 after ", what});
   endtask
 
   // Ring reset alone in mid-traffic
@@ -2951,7 +3218,15 @@ module sws_tb;
   initial begin wait (test_started); if (test_name == "conflict") begin test_conflict(); test_finished = 1'b1; end end
   initial begin wait (test_started); if (test_name == "backpressure") begin test_backpressure(); test_finished = 1'b1; end end
   initial begin wait (test_started); if (test_name == "ahead") begin test_ahead(); test_finished = 1'b1; end end
-  initial begin wait (test_started); if (test_name == "bist") begin test_bist(); test_finished = 1'b1; end end
+  initial begin
+    wait (test_started);
+    if (test_name == "bist") begin
+      test_bist();
+      test_bist_stop_at_done();
+      test_bist_restart();
+      test_finished = 1'b1;
+    end
+  end
   initial begin wait (test_started); if (test_name == "framing") begin test_framing(); test_finished = 1'b1; end end
   initial begin wait (test_started); if (test_name == "recon") begin test_recon(); test_finished = 1'b1; end end
   initial begin
@@ -2961,6 +3236,8 @@ module sws_tb;
       test_core_reset_clear();
       test_core_reset_abort();
       test_core_reset_results();
+      test_core_reset_open();
+      test_core_reset_held_start();
       test_finished = 1'b1;
     end
   end
@@ -3065,7 +3342,9 @@ module sws_tb;
 
     case (test_name)
       "workload": watchdog_ns = 400_000;
-      "ahead", "random", "core_reset": watchdog_ns = 600_000;
+      "ahead", "random": watchdog_ns = 600_000;
+      "bist": watchdog_ns = 800_000;
+      "core_reset": watchdog_ns = 1_000_000;
       default: watchdog_ns = 400_000;
     endcase
     fork
