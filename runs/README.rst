@@ -1,9 +1,10 @@
 Runs
 ====
 
-The RTL is frozen at commit d29e439 (BIST compare inside the banks, after the
-registered fill inputs, set grants and port tables of be10252). Runs from P10
-on use it.
+Runs P10 to E71 use the RTL of commit d29e439 (BIST compare inside the banks,
+after the registered fill inputs, set grants and port tables of be10252).
+Run S80 uses that of 92c4dc4, whose ring registers follow each BIST run and
+see a core reset alone through a synchronizer (`resets <resets.rst>`_).
 
 One line per run of the flow that decided something. Timing is setup at the
 slow corner (slow_1p08V_125C, SRAM slow Liberty, 5% derates, the locked

@@ -23,7 +23,17 @@ registers stand in strips beside the bank pins (full banks orange, half
 banks pink), and the reconstruction bus's two stages at the west and east
 edges (aquamarine). `doc/layout_placed.png` is the placed block of run P16.
 
-**Status: not signed off.** The best sign-off run is E56's
+**Status: not signed off.** The RTL changed at commit 92c4dc4: the ring
+registers now follow each BIST run that software opens and see a core reset
+alone through a synchronizer, and the ring's settings reach the core through
+a synchronizer without reset (`runs/resets.rst`). No routed database of that
+RTL exists yet. Its layout is run S80, `make signoff` from a clean checkout
+at commit 0e4b1b7, whose stages carry over between sessions in `build/`
+(S80_STAGE). The picture and every routed figure below are of the RTL
+of d29e439. E56's database was lost with the machine, so its figures stand
+as records only.
+
+The best sign-off run so far is E56's
 (`runs/closure.rst`): R36's detailed route (flow commit 8b50fa6) taken
 through three rounds of the ECO stage, E50 and E52 at commit 39fde00 and
 E56 at 17ba859, and the final stage. Against F36 (R36 without the ECO
@@ -63,10 +73,10 @@ as such (see Open, item 8).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| cycles a macroblock, steady state | at most 530 | 463 | bench `workload`, commit d29e439 |
-| cycles a macroblock over a row with preload | at most 536 | 469.1 (463 + 726 / 120) | bench `workload`, commit d29e439 |
-| read latency, no contention | at most 6 cycles | 6 | bench `workload`, commit d29e439 |
-| coverage | 90% of lines and branches | 97.2% and 96.3% | sign-off coverage, commit d29e439 |
+| cycles a macroblock, steady state | at most 530 | 463 | bench `workload`, commit 0e4b1b7 |
+| cycles a macroblock over a row with preload | at most 536 | 469.1 (463 + 726 / 120) | bench `workload`, commit 0e4b1b7 |
+| read latency, no contention | at most 6 cycles | 6 | bench `workload`, commit 0e4b1b7 |
+| coverage | 90% of lines and branches | 98.5% and 97.6% | sign-off coverage, commit 0e4b1b7 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 and 19 (survivors 7 and 90, see below) | sign-off mutants, RTL d29e439, testbench dd6b78d |
 | size | about 30,000 cells planned | 29,169 cells in the synthesised netlist (sign-off `size`); 45,353 instances and 0.820 mm² after repair at global routing | sign-off, run R20; run G20 |
 | starting utilization | 52% | 52.0% | run P10 |
@@ -293,4 +303,4 @@ Other open points:
   SDC times it.
 - Global placement's result depends on the thread count (P13 and P14 differ
   only in 4 against 8 threads); the flow runs at `FLOW_THREADS` (14 by default, as in P31).
-- The RTL is frozen at commit d29e439.
+- The RTL is frozen at commit 92c4dc4 for run S80. Runs up to E71 used the RTL of d29e439.
