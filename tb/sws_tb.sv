@@ -257,12 +257,15 @@ module sws_tb;
     end
   end
 
+  // A stopped test clock stays low and keeps its grid
+  bit test_clock_stopped;
+
   initial begin : test_clock
     test_clk = 1'b0;
     #2.1;
     forever begin
       #(test_period / 2.0);
-      test_clk = ~test_clk;
+      test_clk = !test_clk && !test_clock_stopped;
     end
   end
 
@@ -301,6 +304,7 @@ module sws_tb;
   int     logged_port [$];
   longint logged_edge [$];
   bit     logged_zero [$];
+  longint logged_beat_edge [$];
   bit     record_readiness;
   bit     bist_may_hold;
   longint bist_release_edge;
@@ -443,6 +447,7 @@ module sws_tb;
     // Fill beat
     if (fill_tvalid && fill_tready === 1'b1) begin
       beats_accepted++;
+      if (log_responses) logged_beat_edge.push_back(core_edge);
       outcome = model.fill_beat(fill_tdata, fill_tlast, fill_tuser);
         if (trace && (outcome & ~FILL_TAKEN)) note($sformatf("fill beat outcome %0d, received %0d", outcome, model.received));
       if (outcome & FILL_FIRST) begin
@@ -1785,6 +1790,7 @@ module sws_tb;
     fill_stop(400);
     check_error_registers("after the conflicts");
     write_urgency();
+    slow_column_writes();
   endtask
 
   // full0 reads the odd set every cycle while the fill sends a few rows. Every write that the
@@ -1830,6 +1836,65 @@ module sws_tb;
     fill_part(serial, first, COLUMN_ROWS - first, COLUMN_ROWS, 1'b0, COLUMN_ROWS - 1);
     wait_received(WINDOW_COLUMNS + 1, 400, "column after the urgency reads");
     check_error_registers("after the urgency reads");
+  endtask
+
+  // full0 reads the even set every cycle while a column arrives one beat in eight, so each
+  // set's buffer holds one entry at a time. Such a write takes the set from the reads only once
+  // it has waited 4 cycles, so the response slot that it costs comes at least 10 edges after its
+  // beat was taken: the beat enters the buffer at that edge at the earliest, and a read granted
+  // at edge W answers at W+5. The write must also have gone before the set's next beat arrives.
+  task automatic slow_column_writes();
+    localparam int SPACING = 8;
+    int unsigned serial;
+    longint even_beats [$];
+    longint missing [$];
+    longint write_edge;
+    int misplaced;
+
+    fill_flush();
+    core_reset_pulse(4);
+    row_from_restart(WINDOW_COLUMNS, "slow column row start");
+    wait_core(20);
+
+    // Reads of the even set, then the column
+    logged_port.delete();
+    logged_edge.delete();
+    logged_zero.delete();
+    logged_beat_edge.delete();
+    log_responses = 1'b1;
+    for (int i = 0; i < (SPACING + 2) * COLUMN_ROWS; i++) begin
+      port_read(PORT_FULL0, random_below(x_limit(PORT_FULL0) + 1), 2 * random_below(COLUMN_ROWS / 2));
+    end
+    wait_core(30);
+    serial = new_serial();
+    fill_part(serial, 0, COLUMN_ROWS, COLUMN_ROWS, 1'b0, COLUMN_ROWS - 1);
+    for (int i = fill_queue.size() - COLUMN_ROWS; i < fill_queue.size(); i++) fill_queue[i].gap = SPACING - 1;
+    wait_received(WINDOW_COLUMNS + 1, (SPACING + 2) * COLUMN_ROWS, "slowly filled column");
+    wait_ports_idle((SPACING + 2) * COLUMN_ROWS, "reads against a slowly filled column");
+    log_responses = 1'b0;
+
+    // Lost response slots
+    for (int i = 0; i < logged_beat_edge.size(); i += 2) even_beats.push_back(logged_beat_edge[i]);
+    for (int i = 1; i < logged_edge.size(); i++) begin
+      for (longint slot = logged_edge[i - 1] + 1; slot < logged_edge[i]; slot++) missing.push_back(slot);
+    end
+    if (logged_beat_edge.size() != COLUMN_ROWS || missing.size() != even_beats.size()) begin
+      fail($sformatf("%0d single even rows of %0d beats cost the read stream %0d slots, one each expected",
+                     even_beats.size(), logged_beat_edge.size(), missing.size()));
+    end
+    misplaced = 0;
+    for (int i = 0; i < even_beats.size() && i < missing.size(); i++) begin
+      write_edge = missing[i] - 5;
+      if (write_edge < even_beats[i] + 5 || write_edge > even_beats[i] + 2 * SPACING) begin
+        misplaced++;
+        if (misplaced == 1) begin
+          fail($sformatf("row %0d, taken at edge %0d, took the even set from the reads at edge %0d, from edge %0d to %0d expected",
+                         2 * i, even_beats[i], write_edge, even_beats[i] + 5, even_beats[i] + 2 * SPACING));
+        end
+      end
+    end
+    if (misplaced > 1) fail($sformatf("%0d of %0d single even rows took the set from the reads out of their bounds", misplaced, even_beats.size()));
+    check_error_registers("after reads against a slowly filled column");
   endtask
 
   // Gaps, a full window, stopping engines; no beat lost or doubled
@@ -3110,6 +3175,128 @@ module sws_tb;
       ring_read(REG_SCRATCH, value);
     end
     wait_ports_idle(2000, "reads during ring traffic");
+    ring_capture_frames();
+  endtask
+
+  // The ring node in test mode with scan_enable low, so every frame is a capture frame. The
+  // ring gate follows group 3, and in a capture frame every group takes the phase-0 edge, the
+  // edge after which scan_frame toggles. cfg_out_valid and cfg_out_data may therefore change
+  // only just after a rising test_clk edge at which scan_frame toggles, and each byte leaves one
+  // frame after it was taken.
+  task automatic ring_capture_frames();
+    localparam int PACKETS = 4;
+    logic [7:0] sent [$];
+    logic [7:0] expected [$];
+    logic [7:0] forwarded [$];
+    logic [8:0] out_before;
+    logic       frame_before;
+    bit         rising;
+    bit         done;
+    int         changes;
+    int         misplaced;
+
+    // Packets for other nodes only, because the serving mark on bit 7 follows cfg_in_data
+    // within the cycle and would change the output between edges
+    for (int i = 0; i < PACKETS; i++) begin
+      logic [7:0] packet [4];
+      packet[0] = i % 2 == 0 ? RING_WRITE : RING_READ;
+      packet[1] = 8'(1 + random_below(255));
+      packet[2] = 8'(random_below(256));
+      packet[3] = 8'(random_below(256));
+      foreach (packet[b]) begin
+        sent.push_back(packet[b]);
+        expected.push_back(b == 1 ? packet[b] - 8'h01 : packet[b]);
+      end
+    end
+
+    // Test mode entry. test_mode changes only under both resets and with test_clk stopped
+    // low, because the root multiplexers are plain cells and would pass a short pulse.
+    ring_acquire();
+    checks_armed = 1'b0;
+    ring_checks_armed = 1'b0;
+    core_reset_assert();
+    ring_rst_n = 1'b0;
+    shadow_defaults();
+    model.ring_reset();
+    test_clock_stopped = 1'b1;
+    wait (test_clk === 1'b0);
+    #(test_period);
+    test_mode = 1'b1;
+    scan_enable = 1'b0;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    #(test_period);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #(test_period);
+    test_clock_stopped = 1'b0;
+
+    // Sampled 1 ns after every test_clk edge, so a change is charged to the edge before it
+    done = 1'b0;
+    changes = 0;
+    misplaced = 0;
+    fork
+      begin
+        @(posedge test_clk);
+        #1.0;
+        out_before = {cfg_out_valid, cfg_out_data};
+        frame_before = scan_frame;
+        while (!done) begin
+          @(test_clk);
+          rising = test_clk === 1'b1;
+          #1.0;
+          if ({cfg_out_valid, cfg_out_data} !== out_before) begin
+            changes++;
+            if (!rising || scan_frame === frame_before) begin
+              misplaced++;
+              if (misplaced == 1) begin
+                fail($sformatf("cfg_out_valid %b cfg_out_data %h changed at a %s test_clk edge %s in a capture frame",
+                               cfg_out_valid, cfg_out_data, rising ? "rising" : "falling",
+                               scan_frame === frame_before ? "without a scan_frame toggle" : "with a scan_frame toggle"));
+              end
+            end
+          end
+          if (rising && scan_frame !== frame_before && cfg_out_valid === 1'b1) forwarded.push_back(cfg_out_data);
+          out_before = {cfg_out_valid, cfg_out_data};
+          frame_before = scan_frame;
+        end
+      end
+      begin
+        foreach (sent[i]) begin
+          cfg_in_valid = 1'b1;
+          cfg_in_data = sent[i];
+          @(scan_frame);
+          #(test_period * 0.3);
+        end
+        cfg_in_valid = 1'b0;
+        cfg_in_data = '0;
+        repeat (2) @(scan_frame);
+        #(test_period * 0.3);
+        done = 1'b1;
+      end
+    join
+
+    if (misplaced > 1) fail($sformatf("%0d of %0d changes of cfg_out came off the phase-0 edge", misplaced, changes));
+    if (forwarded.size() != expected.size()) begin
+      fail($sformatf("the ring node forwarded %0d bytes in capture frames, %0d expected", forwarded.size(), expected.size()));
+    end else begin
+      foreach (expected[i]) begin
+        if (forwarded[i] !== expected[i]) fail($sformatf("ring byte %0d left as %h in a capture frame, %h expected", i, forwarded[i], expected[i]));
+      end
+    end
+
+    // Functional mode again
+    test_clock_stopped = 1'b1;
+    wait (test_clk === 1'b0);
+    #(test_period);
+    core_reset_assert();
+    ring_rst_n = 1'b0;
+    #(test_period);
+    test_mode = 1'b0;
+    power_on_reset();
+    test_clock_stopped = 1'b0;
+    ring_lock = 1'b0;
+    ring_expect(REG_ID, ID_VALUE, 8'hFF, "after test mode");
   endtask
 
   // Random mix with the scoreboard
