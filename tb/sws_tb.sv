@@ -90,8 +90,10 @@ module sws_tb;
   logic core_clk;
   logic ring_clk;
   logic test_clk;
-  logic core_rst_n;
-  logic ring_rst_n;
+  // The resets start high, so that the power-on reset is an edge that reaches every flop
+  // however the simulator initializes them
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   event core_sample;
   event ring_sample;
   longint core_edge;
