@@ -111,7 +111,7 @@ One capture therefore takes the following frames:
 
 ``scan_enable`` must therefore be low at exactly two phase-3 edges for a
 single capture. A pattern costs the chain length in shift frames plus three
-frames. The chains hold 349 to 357 flops, or about 14.3 us of shift a
+frames. The chains hold 349 to 356 flops, or about 14.2 us of shift a
 pattern at 40 ns a shift.
 
 In test mode every SRAM clock is stopped and the SRAM outputs are replaced by

@@ -468,7 +468,7 @@ Chains and bypass
 There are 16 chains in 4 groups of 4, chain ``k`` in group ``k div 4``,
 balanced within 5%. Units go to groups by the group clock that they use, and the
 reconstruction pipeline's lanes are spread to balance the rest. The chains
-hold 349 to 357 flops (2.3% apart). Eleven flops stay out of the chains:
+hold 349 to 356 flops (2.0% apart). Eleven flops stay out of the chains:
 the four ``test_clk`` registers, ``scan_frame`` and the six flops of the
 three reset synchronizers (the core's, the ring's and the ring's copy of the
 core reset).

@@ -81,7 +81,7 @@ as such (see Open, item 8).
 | size | about 30,000 cells planned | 29,169 cells in the synthesised netlist (sign-off `size`); 45,353 instances and 0.820 mm² after repair at global routing | sign-off, run R20; run G20 |
 | starting utilization | 52% | 52.0% | run P10 |
 | aspect ratio | 1.8:1, long side east-west | 1.8000 (die 2318.88 x 1288.27 um) | run P10 |
-| scan chains | 16 in 4 groups, balanced within 5% | 349 to 357 flops, 2.3% apart | run P10 |
+| scan chains | 16 in 4 groups, balanced within 5% | 349 to 356 flops, 2.0% apart | run S80 (scan stage) |
 | placed timing, all modes | met | setup -0.254 ns (TNS -1.688, func, slow) in the flow's view; global placement 1 minute | run P19, commit 9a6e106 |
 | timing after the clock tree | met | setup -0.713 ns at one endpoint, hold +0.039 ns, 900 hold buffers (flow's view, both corners; C19 at 8 threads on the old machine: +0.089 ns) | run C31, commit 8c1f4af at 14 threads |
 | macros' clock ahead of bank registers | about 0.8 ns | 0.55 to 1.02 ns (slow), 0.19 to 0.53 ns (fast) | `make flow-clocks`, run C10 rebuilt at commit 1af77af |
