@@ -55,6 +55,12 @@ modes = ["func", "bist"]
 reason = "asserted asynchronously, released through the ring reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_clocking.u_core_reset_sync.stage2_q"]
+modes = ["func", "bist"]
+reason = "the core's synchronized reset clears the ring's copy of it asynchronously; the copy is released on the ring clock and synchronized again before the ring registers use it"
+
+[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
