@@ -1079,3 +1079,73 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 3 router markers after pass 20 and after the antenna session
      - not read
      - `closure <closure.rst>`_
+   * - P80
+     - 0e4b1b7 (14 threads), run S80: ``make signoff`` from a clean checkout, RTL 92c4dc4
+     - synthesis to detailed placement (12 minutes); chains 349 to 356 flops, 2.0% apart
+     - -0.333 (flow view, 24 endpoints; worst into ``u_full0_port.entry_q``)
+     - -2.4
+     - not judged
+     - not routed
+     - not run
+     - not read
+     - `resets <resets.rst>`_
+   * - C80
+     - S80 (14 threads)
+     - clock tree, repair (4 minutes); 114 buffers, 774 hold buffers
+     - -0.599 (flow view; worst at a full set arbiter)
+     - -14.480
+     - +0.027 ns (flow view)
+     - not routed
+     - not run
+     - not read
+     - `resets <resets.rst>`_
+   * - G80
+     - S80 (14 threads)
+     - global route, repair, 561 diodes in five passes (17 minutes)
+     - -0.200 (estimated)
+     - -0.530
+     - +0.100 ns (estimated, fast)
+     - 0 in every route
+     - not run
+     - not read
+     - `resets <resets.rst>`_
+   * - R80
+     - S80 (14 threads)
+     - detailed route of G80; stopped in pass 9 (1 h 53 min), no database
+     - not read
+     - not read
+     - not read
+     - 0
+     - 6,122 router markers after pass 8 (R36: 1,900; R31: 5,546); 66 bank rows in excess on G80
+     - not read
+     - `resets <resets.rst>`_
+   * - G81
+     - S80's clock tree with the route of every net forced after the second repair, not committed (14 threads)
+     - global route, repair, diodes, second repair, route of every net; its repair's incremental route stopped (GRT-0228)
+     - -3.174 (estimated, before that repair)
+     - -524.2
+     - +0.132 ns slow (estimated)
+     - 3 after the route of every net
+     - not run
+     - not read
+     - `resets <resets.rst>`_
+   * - G82
+     - S80's clock tree with a Metal5 region adjustment of 0.2 over each upright bank, not committed (7 threads)
+     - first global route only; stopped with G83 (0.35)
+     - -7.346 (estimated, before repair)
+     - -1550.2
+     - -0.078 ns fast (estimated)
+     - 10,898 (the adjustment replaced the pad rows' closure: Metal5 capacity 1.24 M against 0.77 M)
+     - not run
+     - not read
+     - `resets <resets.rst>`_
+   * - G84
+     - G80's database with every net routed again in a session of its own, not committed (14 threads)
+     - route of every net (17 bank rows in excess, 30 crossings), repair; its incremental route stopped (GRT-0228)
+     - -6.872 (estimated, before repair)
+     - -877.3
+     - -0.046 ns fast (estimated)
+     - 9
+     - not run
+     - not read
+     - `resets <resets.rst>`_

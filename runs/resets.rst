@@ -112,3 +112,95 @@ reached by these nine points.
 Not shown by simulation: the review's skewed-arrival case (a reset reaching
 the core's result flops and the ring's copy on either side of a capture
 edge) needs gate delays; the rework rests on the reasoning above for it.
+
+Layout run S80
+--------------
+
+S80 is ``make signoff`` from a clean checkout at commit 0e4b1b7 with the RTL
+of 92c4dc4 (14 threads, ``FLOW_CPUS=0-13``, build folder new). Its checkout
+was later moved to commits that changed only the bench, the documents, the
+pending rows and the sign-off configuration, which no flow stage reads.
+
+.. code-block:: text
+
+   stage                 done at   setup WNS (ns)       TNS        hold
+   detailed placement    +12 min   -0.333 (flow view)   -2.4       not judged
+   clock tree            +16 min   -0.599 (flow view)   -14.480    +0.027 (flow view)
+   global route          +33 min   -0.200 (estimated)   -0.530     +0.100 fast (estimated)
+   detailed route        stopped in pass 9, after 1 h 53 min (below)
+
+Before repair the worst paths at placement ran into the read ports' queue
+registers (``u_half_port.entry_q``, ``u_full0_port.entry_q``, -5.808 ns), and
+after the tree from the fill's buffer heads into a full set arbiter. They
+are the loop from a port's oldest queue entry through the window check and
+its set's arbiter back to the queue's pop, the same loop as E56's worst
+path at sign-off.
+
+Four sign-off checks were run early on S80's global-route database (a copy
+of the configuration with ``files.odb`` at ``5_1_grt.odb``): ``crossings``
+failed first on the new crossing from the core's synchronized reset to the
+ring's copy of it, which had no entry, and passed 14 of 14 once the entry
+was added; ``gatesim`` passed 24 of 24 (all twelve bench runs on the
+synthesized and the global-route netlists), and ``size`` and ``structure``
+passed. ``equiv`` and ``rtl`` passed 6 of 6 each (the global-route netlist
+against the synthesized one, and against the RTL, 406 s), compared in
+functional mode.
+
+S80's detailed route (R80) ran on the path of R31, the route that never
+converged, and not on that of R36:
+
+.. code-block:: text
+
+   pass      0       1       2       3      4      5      6      7      8
+   R80  71,929  44,216  41,277  15,596  9,869  8,173  7,151  6,739  6,122
+   R36  57,859  34,228  31,191   6,978  3,975  3,109  2,536  2,146  1,900
+   R31  70,353  43,374  40,997  15,224 10,052  7,624  6,486  6,041  5,546
+
+After pass 5, 5,105 of its 8,173 markers are Metal5 shorts over the upright
+banks (F6 1,197, H0 734, H1 643, F2 627), as in R31. ``report_bank_rows.tcl``
+(``KEEP_OUT=0``) finds G80 with 66 bank rows holding more crossings than
+usable tracks, 162 crossings in excess (G35c: 36 and 64, G35b: 7 and 9, G33:
+71 and 158), while the crossings per column (``tools/route_crossings.py``:
+575 to 887) are those of G28 and G31b. Its global route ended without
+overflow in both incremental routes, so the stage's route of every net,
+which runs only when the last incremental route stops, did not run, and the
+two repairs' incremental routes packed the rows over the banks. R80 was
+stopped in pass 9, since its route could not have ended within the session,
+and a detailed route cannot be taken over by a later one.
+
+G81 (not committed; S80's clock tree, 14 threads) forced the stage's route of
+every net after the second repair's incremental route had ended without
+overflow. The new route came out worse than the first (3 overflows, setup
+-3.174 ns against -2.819 ns before any repair, demand 43.7% of capacity
+against 40.3%), and the repair's incremental route on it stopped at once on
+``GRT-0228`` (a gcell edge at usage 65,521, the router's negative-usage
+fault of G31). G84 below met the same fault in a session of its own, so
+it follows from the overflow of the route below the incremental one rather
+than from the router's state after the earlier incremental route.
+
+G82 (not committed; S80's clock tree, 7 threads) put a region adjustment of
+0.2 on Metal5 over each upright bank, to keep the global router below the
+tracks that the detailed router has there. The router's Metal5 capacity
+rose from 0.77 M to 1.24 M instead, so the region adjustment replaced the
+capacity that the closed pad rows take, and the first route ended with
+10,898 overflows (setup -7.346 ns). A reserve over the banks had also sent
+the crossings into the channels in G16c to G16e. G83 (0.35) was stopped
+with it.
+
+G84 (not committed; 14 threads) routed every net of G80's database again in
+a process of its own, with the stage's layers, adjustments and clock-first
+route, and then repaired on it:
+
+.. code-block:: text
+
+   G80, after both repairs' incremental routes   66 rows, 162 crossings in excess, no overflow, setup -0.200 ns
+   G84, every net routed again (12 minutes)      17 rows,  30 crossings in excess, 9 overflows,  setup -6.872 ns
+   G84, repair's incremental route               stopped on GRT-0228 (a gcell edge at usage 65,535)
+
+So the incremental routes are what packs the rows over the banks, and a
+fresh route of the repaired netlist spreads them nearly as G35b did. But that
+route overflows, it undoes the repair, and an incremental route that starts
+from a route with overflow hits the router's usage fault (as in G81). A
+route of every net that can be repaired needs either no overflow after it
+or a repair that does not go through the incremental route; neither was
+tried within the session.

@@ -28,8 +28,11 @@ registers now follow each BIST run that software opens and see a core reset
 alone through a synchronizer, and the ring's settings reach the core through
 a synchronizer without reset (`runs/resets.rst`). No routed database of that
 RTL exists yet. Its layout is run S80, `make signoff` from a clean checkout
-at commit 0e4b1b7, whose stages carry over between sessions in `build/`
-(S80_STAGE). The picture and every routed figure below are of the RTL
+at commit 0e4b1b7, whose stages carry over between sessions in `build/`.
+S80 reached its global route (G80) without overflow, but its detailed route
+(R80) followed R31's, which never converged, and was stopped in pass 9: G80
+packs more Metal5 crossings over the banks than the detailed router has
+tracks in 66 rows (see Open, item 1). The picture and every routed figure below are of the RTL
 of d29e439. E56's database was lost with the machine, so its figures stand
 as records only.
 
@@ -77,7 +80,7 @@ as such (see Open, item 8).
 | cycles a macroblock over a row with preload | at most 536 | 469.1 (463 + 726 / 120) | bench `workload`, commit 0e4b1b7 |
 | read latency, no contention | at most 6 cycles | 6 | bench `workload`, commit 0e4b1b7 |
 | coverage | 90% of lines and branches | 98.5% and 97.6% | sign-off coverage, commit 0e4b1b7 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 and 19 (survivors 7 and 90, see below) | sign-off mutants, RTL d29e439, testbench dd6b78d |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 and 19 (survivor 91, see below) | sign-off mutants in CI, commit fe2ad59 |
 | size | about 30,000 cells planned | 29,169 cells in the synthesised netlist (sign-off `size`); 45,353 instances and 0.820 mm² after repair at global routing | sign-off, run R20; run G20 |
 | starting utilization | 52% | 52.0% | run P10 |
 | aspect ratio | 1.8:1, long side east-west | 1.8000 (die 2318.88 x 1288.27 um) | run P10 |
@@ -100,17 +103,20 @@ as such (see Open, item 8).
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on run E56's final database |
 | hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | E56: abstract's 1,259 pins as in the database; 472 functional and 136 shift Liberty values at each of three corners within tolerance of flat timing; every net annotated in each corner's SPEF (289 driver pins with no net, the tree's dummy loads, are not nets) | `make handoff handoff-check` on run E56's final database |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 13 minutes on 14 cores at d83f313 (11 minutes at 4c77b87 on four cores beside one DRC run) | `.ci/run` at commits d83f313 and 4c77b87 |
+| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 25 minutes on two cores beside run S80's detailed route at fe2ad59 (13 minutes on 14 cores at d83f313) | `.ci/run` at commits fe2ad59 and d83f313 |
 
-The mutant survivors: 7 changes only the diagnosis address, which the BIST
-fault test (`tests/run_bist_fault.sh`) catches but the testbench cannot,
-since no memory fails through the ports; 90 makes a port's first-column
-check always pass, which no legal sequence can see because columns arrive
-in order. Mutants 1, 19 and 92 are caught by the testbench's own SRAM macro
-modules (`tb/sws_sram_models.sv`), which wrap the kit's behavioural array
-and report a write-through operation (which the block never issues) and an
-`A_BIST_EN` that differs between the 14 macros: 1 and 92 keep a bank's BIST
-pins selected, and 19 makes a quarter bank's BIST writes write-through.
+The draw changed with the RTL of 92c4dc4. Survivor 91 makes a port's
+first-column check always pass, which no legal sequence can see because
+columns arrive in order (it was 90 in the draw of d29e439). Two survivors of
+the new draw got better tests: 14, test_clk inverted at the ring's root
+multiplexer, is caught by the `ring` run's check that in capture frames the
+ring node changes its outputs only at the phase-0 edge, and 113, the urgency
+of set 0's fill writes inverted, by the `conflict` run's check that a
+one-entry write waits 4 cycles before it takes the set from the reads. The
+testbench's own SRAM macro modules (`tb/sws_sram_models.sv`) wrap the kit's
+behavioural array and report a write-through operation (which the block
+never issues) and an `A_BIST_EN` that differs between the 14 macros, and can
+plant a stuck bit for the BIST checks.
 
 ## Using it
 
@@ -175,8 +181,23 @@ ECO stage) or R20. Placement figures are those of run P19, clock-tree and
 global-route figures those of C31, G31b and G35c. By the classes of the
 closure work:
 
-1. Routability: fixed on E56 (sign-off routing and LVS clean, 0 router
-   markers). The Metal5 crossings over the upright banks were tabled by
+1. Routability: open again for the current RTL. S80's global route (G80)
+   has 66 rows of global-route cells over the banks with more Metal5
+   crossings than the detailed router has tracks (162 in excess; G35c had 36
+   and 64, G35b 7 and 9), though the crossings per bank column are those of
+   earlier runs. Both of its repairs' incremental routes ended without
+   overflow, so the stage's route of every net did not run, and R80 followed
+   R31 (6,122 markers after pass 8, R36 1,900). Forcing that route after a
+   completed incremental route (G81) left 3 overflows, and the repair's
+   incremental route on it stopped on the router's usage fault (GRT-0228); a Metal5 region adjustment over the banks (G82) replaced
+   the closed pad rows' capacity and overflowed. Routing every net of G80 again in a session of its own (G84)
+   left 17 rows with 30 in excess, so the incremental routes are what packs
+   the rows, but that route had 9 overflows and undid the repair (-6.872 ns),
+   and the repair's incremental route on it stopped on GRT-0228. The next
+   step is a final route of every net that ends without overflow, with a
+   repair after it that does not rest on an incremental route over an
+   overflowing one (`runs/resets.rst`). Fixed on E56, of the earlier RTL (sign-off routing
+   and LVS clean, 0 router markers). The Metal5 crossings over the upright banks were tabled by
    source and cut by anchoring registers and stages (P13 to P16), the
    supply stacks over the banks thinned to every fourth stripe (G19, G20),
    and the global route made to see the supply pad rows with the detailed
@@ -228,7 +249,14 @@ closure work:
    touched nets' global route (E71, not committed) also sent the touched
    nets on detours (-2.155 ns, 3 markers left). The touched nets lie on the
    same critical paths as the kept wires around them, so whichever gives
-   way costs the slack; no further idea has been settled. Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
+   way costs the slack; no further idea has been settled in the ECO stage.
+   In every stage of S80 up to global routing, as in E56 at sign-off, the
+   worst paths run around one loop: a read port's oldest queue entry
+   (`entry_q`), the window check of its slot and column, its set's arbiter,
+   and the grant back to the queue's pop. Shortening that loop in the RTL
+   (for example slot fields kept one-hot in the queue, so that the check
+   needs no multiplexer) is the next idea; it would need another layout.
+   Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
    `recon_out_data`, whose group-3 stages' gated clock drove 32 registers
    from one buffer, a net that the ECO stage splits); holding those outputs
    to capture mode's reference in the ECO stage (E45, E51) is no longer
@@ -268,30 +296,24 @@ closure work:
    by default.
 8. `make signoff` runs the flow, the three ECO rounds, the own checks, the
    hand-off views and the whole sign-off, and exits non-zero on any miss.
-   It has not been run from a clean checkout: the flow to R36's route takes
-   about eight hours (detailed routing about four on 14 threads), longer
-   than one working session, so the stages' databases must carry over
-   between sessions in `build/`. E56's database came from R36 through E50
-   and E52 at commit 39fde00 (no bank-pin buffers) and E56 at 17ba859, so
-   the committed rounds have not produced it as such. On E56 the own checks
-   were run one by one as `make signoff` runs them: hold-buffer area, shift
-   edges, utilization, shift IR, chains, scan shift (70 of 70), four-state
-   (38 of 38), BIST through the ring (96 of 96), and the hand-off views
-   with their check; all pass. Since commit d83f313 the stage also scales
-   the estimate's wire RC (P60) and times the touched nets' global routes,
-   as E60 ran it; no round of three has run with that.
-9. CI takes 11 to 27 minutes in a clean clone (13 at d83f313; it took 60 to 75): global
-   placement's timing-driven passes took 36 of its 37 minutes, and with the
-   anchors they are no longer needed. Every check that CI made stays in it.
-10. The BIST fault SRAM model is in `tests/cases/`. Mutant 19 is caught by
-    sign-off's own count since commit dd6b78d: the testbench now supplies
-    the two SRAM macro modules around the kit's behavioural array, and they
-    report every write-through and an `A_BIST_EN` that differs between
-    macros (`test=bist` fails on 19 with "writes through at address 0").
-    The same checks catch mutants 1 and 92, so the bar stands at 29 of 30
-    and 19 of 20 in control (sign-off `mutants`, with `bench` 17 of 17 and
-    coverage 97.2% and 96.3% as before). The bench does not reach inside
-    the block, so sign-off's `design` check passes. This item is fixed.
+   Run S80 is its first run from a clean checkout (commit 0e4b1b7, pulled
+   to 313653c, which changed only the bench, documents and pending rows, so
+   no stage was redone), with the RTL of 92c4dc4 and `FLOW_CPUS=0-13`. The
+   flow to a detailed route takes about four to six hours, longer than
+   what is left of a working session, so its stages' databases carry over
+   between sessions in `build/`. S80 reached the global route in 33 minutes
+   (synthesis to placement 12, the tree 4, global routing 17); its detailed
+   route was stopped (item 1), and it did not reach the ECO rounds. On E56,
+   of the earlier RTL,
+   the own checks were run one by one as `make signoff` runs them, and all
+   passed (scan shift 70 of 70, four-state 38 of 38, BIST through the ring
+   96 of 96, hand-off views with their check).
+9. CI takes 11 to 27 minutes in a clean clone on 14 cores (13 at d83f313),
+   and 25 minutes on two cores beside S80's detailed route at fe2ad59.
+   Every check that CI made stays in it.
+10. Fixed. The bench does not reach inside the block, so sign-off's
+    `design` check passes, with `bench` 17 of 17, coverage 98.5% and
+    97.6%, and mutants 30 of 30 and 19 of 20 in control at fe2ad59.
 
 Other open points:
 
