@@ -103,7 +103,7 @@ as such (see Open, item 8).
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on run E56's final database |
 | hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | E56: abstract's 1,259 pins as in the database; 472 functional and 136 shift Liberty values at each of three corners within tolerance of flat timing; every net annotated in each corner's SPEF (289 driver pins with no net, the tree's dummy loads, are not nets) | `make handoff handoff-check` on run E56's final database |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 25 minutes on two cores beside run S80's detailed route at fe2ad59 (13 minutes on 14 cores at d83f313) | `.ci/run` at commits fe2ad59 and d83f313 |
+| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 16 minutes on 14 cores at ff88226 (25 minutes on two cores beside run S80's detailed route at fe2ad59) | `.ci/run` at commits ff88226 and fe2ad59 |
 
 The draw changed with the RTL of 92c4dc4. Survivor 91 makes a port's
 first-column check always pass, which no legal sequence can see because
@@ -308,8 +308,9 @@ closure work:
    the own checks were run one by one as `make signoff` runs them, and all
    passed (scan shift 70 of 70, four-state 38 of 38, BIST through the ring
    96 of 96, hand-off views with their check).
-9. CI takes 11 to 27 minutes in a clean clone on 14 cores (13 at d83f313),
-   and 25 minutes on two cores beside S80's detailed route at fe2ad59.
+9. CI takes 11 to 27 minutes in a clean clone on 14 cores (16 at ff88226),
+   and 25 minutes on two cores beside S80's detailed route at fe2ad59; the
+   commits after ff88226 change only README.md.
    Every check that CI made stays in it.
 10. Fixed. The bench does not reach inside the block, so sign-off's
     `design` check passes, with `bench` 17 of 17, coverage 98.5% and
