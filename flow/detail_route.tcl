@@ -1,11 +1,20 @@
 # Detailed route, antenna repair and fill
 source flow/load.tcl
-read_db $build/5_1_grt.odb
+file mkdir $build/reports
+
+# Bank rows
+# Over an upright bank the router has Metal5 only, and the global route's incremental
+# routes leave rows of cells there with more crossings than tracks (run G80: 66 rows, 162
+# crossings in excess), which the track assignment overlaps and the router cannot undo
+# (run R80: 5,105 Metal5 shorts over the banks after pass 5). flow/balance_bank_rows.py
+# moves crossings out of those rows, into nearby rows with two tracks to spare.
+puts [exec [info nameofexecutable] -python -no_init -exit flow/balance_bank_rows.py \
+  $build/5_1_grt.odb $build/5_2_balanced.odb $build/reports/5_2_bank_rows.txt 2>@1]
+read_db $build/5_2_balanced.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/sws_flow.sdc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-file mkdir $build/reports
 
 # The stage starts only from a global route without overflow.
 source flow/route_markers.tcl

@@ -96,7 +96,7 @@ $(eval $(call stamp,5_1_grt,$(FLOW_BUILD)/4_1_cts.odb flow/load.tcl flow/constra
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_1_grt.log flow/global_route.tcl
 
-$(eval $(call stamp,5_2_route,$(FLOW_BUILD)/5_1_grt.odb flow/load.tcl flow/constraints.tcl flow/detail_route.tcl flow/route_schedule.tcl flow/route_markers.tcl))
+$(eval $(call stamp,5_2_route,$(FLOW_BUILD)/5_1_grt.odb flow/load.tcl flow/constraints.tcl flow/detail_route.tcl flow/balance_bank_rows.py flow/route_schedule.tcl flow/route_markers.tcl))
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_route.log flow/detail_route.tcl
 
