@@ -3,8 +3,8 @@ Runs
 
 Runs P10 to E71 use the RTL of commit d29e439 (BIST compare inside the banks,
 after the registered fill inputs, set grants and port tables of be10252).
-Run S80 uses that of 92c4dc4, whose ring registers follow each BIST run and
-see a core reset alone through a synchronizer (`resets <resets.rst>`_).
+Runs S80 to R86 use that of 92c4dc4, whose ring registers follow each BIST
+run and see a core reset alone through a synchronizer (`resets <resets.rst>`_).
 
 One line per run of the flow that decided something. Timing is setup at the
 slow corner (slow_1p08V_125C, SRAM slow Liberty, 5% derates, the locked
@@ -1146,6 +1146,36 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - -877.3
      - -0.046 ns fast (estimated)
      - 9
+     - not run
+     - not read
+     - `resets <resets.rst>`_
+   * - R85
+     - 0ba8ac2 (13 threads), on G80
+     - detailed route with the bank rows balanced (220 crossings moved); stopped in pass 13 after 4 h 43 min, since passes 11 and 12 ran in one thread for 90 and 50 minutes; no database
+     - not read
+     - not read
+     - not read
+     - 0
+     - 567 router markers after pass 12 (R36: 666; R80: 6,122 after pass 8); 308 Metal5 shorts
+     - not read
+     - `resets <resets.rst>`_
+   * - R86
+     - 0ba8ac2 with ``FLOW_ROUTE_PASSES=10`` (10 threads), on G80
+     - detailed route with the bank rows balanced, bound to 11 passes, for an early sign-off reading; stopped in pass 2, since beside R85 on shared cores it would not have ended within the session; no database
+     - not read
+     - not read
+     - not read
+     - 0
+     - 39,895 router markers after pass 1 (as R85)
+     - not read
+     - `resets <resets.rst>`_
+   * - P86
+     - S80's synthesis and a one-hot variant, not committed (1 thread)
+     - synthesized netlists timed with ideal clocks and no wires
+     - +2.40 worst into a port queue (variant +2.16)
+     - not read
+     - not judged
+     - not routed
      - not run
      - not read
      - `resets <resets.rst>`_

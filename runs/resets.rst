@@ -204,3 +204,88 @@ from a route with overflow hits the router's usage fault (as in G81). A
 route of every net that can be repaired needs either no overflow after it
 or a repair that does not go through the incremental route; neither was
 tried within the session.
+
+Bank rows balanced before the detailed route, and run R85
+---------------------------------------------------------
+
+Over an upright bank the detailed router has Metal5 only, so a crossing
+keeps the row of global-route cells that its guide gives it across the whole
+bank: the track assignment overlaps the crossings of a row that holds more
+than its tracks, and the router can undo that only by jogs on Metal5 against
+its direction, which short the neighbouring tracks. Commit 0ba8ac2 adds
+``flow/balance_bank_rows.py`` to the detailed-route stage. Before the router
+reads the database it moves crossings out of each row that keeps fewer than
+two tracks free, to the nearest row (at most four away) that keeps two free
+over every bank the crossing spans. Only a crossing that meets its net's
+other guides and pins at its two end cells is moved; its end cells keep
+their Metal5 in the old row and get a Metal4 guide to the new one, so the
+guide stays connected. Tracks are counted as ``report_bank_rows.tcl`` counts
+them with a keep-out of 0.
+
+On G80 it moved 220 crossings (203 by one row down, 13 by one up, 3 by two
+down, 1 by two up), in about 2 s; ``report_bank_rows.tcl`` then finds no row
+with more crossings than tracks (7,542 crossings on 17,042 tracks; 66 rows
+and 162 in excess before). Of the moved crossings' end cells 381 of 440
+lie wholly in the channels and the rest reach up to 6 um over a bank's edge.
+
+R85 is ``make route`` at commit 0ba8ac2 on S80's stages up to its global
+route, whose content is unchanged (the stage hashes of synthesis, the clock
+tree and the global route matched; 13 threads, ``FLOW_CPUS=0-12``):
+
+.. code-block:: text
+
+   pass      0       1       2       3       4      5      6      7      8      9     10    11    12
+   R85  64,893  39,895  36,386  11,423   5,816  3,950  3,061  2,636  1,628  1,212    778   696   567
+   R80  71,929  44,216  41,277  15,596   9,869  8,173  7,151  6,739  6,122
+   R36  57,859  34,228  31,191   6,978   3,975  3,109  2,536  2,146  1,900  1,717  1,201   850   666
+
+Metal5 shorts fell from 5,661 to 1,475 after pass 1 against R80, and after
+pass 5 the Metal5 markers over the upright banks from 5,105 to 581 (F6 195,
+H1 126, H0 92, F5 71, H3 49); R85 is ahead of R36 from pass 8 on. Passes 0
+to 10 took 2 h 6 min, 6 to 12 minutes each, but pass 10 spent 14 of its 21
+minutes on its last tenth in one thread, pass 11 took about 90 minutes and
+pass 12 50, nearly all in one thread. At that pace the eight passes left
+would have taken about seven hours, past the end of the session, and a
+detailed route cannot be taken over by a later one, so R85 was stopped in
+pass 13 and wrote no database. After pass 12, 308 of its 567 markers are
+Metal5 shorts (100 Metal2, 58 Metal3, 41 Metal4). After pass 10, 430 of the 778 markers are Metal5 shorts, 368 of
+them over banks (F6 136, H1 95, F5 46, H3 42, H0 40), almost all
+0.2 um squares where a wire turns across its neighbours' tracks, in rows
+that keep the two free tracks the balance asked for (F6 rows 97 and 101:
+15 crossings on 17 tracks, 23 and 25 markers). They cluster 10 to 15 um
+and 35 to 45 um from the banks' edges, near the supply stacks' pads under
+the TopMetal1 straps, and 322 of them involve no moved net. Why the router
+turns there has not been found. The markers do not follow the supply pad
+rows or the Metal5 stripes (their distance from the nearest one spreads
+evenly over 0 to 20 tracks), and the nets in them are mostly long crossings:
+in F6's row 97 a reconstruction-bus net from a repeater at x = 1,434 um to
+a lane's second stage at x = 2,295 um spans two bank pairs and the channel
+between them, and shorts there with a net that crosses only F2 and F6 and
+turns across three tracks in the middle of F6. The counts follow the track
+centres at each bank's middle; a crossing that also passes a channel shares
+its Metal5 there with the channel's own nets, which the count does not see.
+
+Probe P86: the read-port loop without wires
+-------------------------------------------
+
+P86 (not committed; 2 threads) timed synthesized netlists with ideal clocks
+and no wire at the slow corner, in functional mode, to see how much of the
+read-port loop is logic. On S80's netlist the worst path into each port's
+queue registers arrives at 4.33 to 4.67 ns, with 2.40 to 2.73 ns of slack.
+The same RTL with the queue's slot fields kept one-hot (the window check an
+AND-OR of per-slot compares, not a multiplexer; the bench passes all twelve
+runs) came out slower, 4.63 to 4.90 ns, with 1,006 more cells, the worst
+paths now into the one-hot fields from the request pins. So the loop's miss
+at layout is in its wires and clocks, not its logic depth, and one-hot slot
+fields are not the fix. On G80 the worst path after repair is the request
+input of ``u_full0_port`` (``rd_full0_req_x[4]`` to ``entry_q[19]``: 2.7 ns
+of input delay, the queue register clocked 0.200 ns earlier than the
+arrival that the input delay counts from, and the decoded column fanned out
+through three buffers).
+
+R86 was the same stage bound to 11 passes (``FLOW_ROUTE_PASSES=10``, 10
+threads on cores shared with R85), to give an early sign-off reading on a
+routed database. Its first two passes matched R85's (64,893 and 39,895
+markers) but took 45 minutes beside R85, so it could not have ended within
+the session, and it was stopped in pass 2 in R85's favour; it wrote no
+database.

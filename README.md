@@ -26,15 +26,19 @@ edges (aquamarine). `doc/layout_placed.png` is the placed block of run P16.
 **Status: not signed off.** The RTL changed at commit 92c4dc4: the ring
 registers now follow each BIST run that software opens and see a core reset
 alone through a synchronizer, and the ring's settings reach the core through
-a synchronizer without reset (`runs/resets.rst`). No routed database of that
-RTL exists yet. Its layout is run S80, `make signoff` from a clean checkout
-at commit 0e4b1b7, whose stages carry over between sessions in `build/`.
-S80 reached its global route (G80) without overflow, but its detailed route
-(R80) followed R31's, which never converged, and was stopped in pass 9: G80
-packs more Metal5 crossings over the banks than the detailed router has
-tracks in 66 rows (see Open, item 1). The picture and every routed figure below are of the RTL
-of d29e439. E56's database was lost with the machine, so its figures stand
-as records only.
+a synchronizer without reset (`runs/resets.rst`). Its layout is run S80,
+`make signoff` from a clean checkout at commit 0e4b1b7, whose stages carry
+over between sessions in `build/`. S80 reached its global route (G80)
+without overflow, but G80 packs more Metal5 crossings over the banks than
+the detailed router has tracks in 66 rows, and its first detailed route
+(R80) was stopped in pass 9 on the path of R31, which never converged. The
+detailed-route stage now moves those crossings into rows with tracks to
+spare (commit 0ba8ac2), and its route of G80, R85, ran well ahead of R80
+and of R36 up to pass 10 (see Open, item 1). R85 slowed to one thread in its late passes and was
+stopped in pass 13 with 567 markers, so no routed database of the current
+RTL exists yet. The picture and
+every routed figure below are of the RTL of d29e439. E56's database was
+lost with the machine, so its figures stand as records only.
 
 The best sign-off run so far is E56's
 (`runs/closure.rst`): R36's detailed route (flow commit 8b50fa6) taken
@@ -92,7 +96,7 @@ as such (see Open, item 8).
 | hold buffers | under 10% of cell area | 1,731 buffers, 26,556 um², 3.15% of 842,375 um² (F36: 1,695, 3.14%) | `flow/check_hold_area.tcl`, run E56 |
 | global route | no overflow | G35c: 0 overflows in every route that stands (the last incremental route stopped on 4 and every net was routed again), 36 bank rows with 64 crossings in excess (G35b: 7 and 9; G33 before the pad-row change: 71 and 158), setup -0.055 ns and 218 antenna nets at the end (estimated); G31b: 0 overflows in every route, the incremental ones after repair and diodes included, with the supply pad rows and TopMetal1 closed over the banks (G32 on the 8-thread placement: overflow left after the diodes) | runs G35b and G35c, commit 8b50fa6; run G31b, commit 613f3aa |
 | timing after global routing and repair | met | setup +0.003 ns, hold +0.140 ns slow and +0.050 ns fast, estimated; 394 antenna diodes, then 8 antenna nets after the second repair | run G31b, commit 613f3aa |
-| detailed route | no violation | none at sign-off on E56 (routing rules, shorts, opens and LVS clean; the router's last route, E56's, ended with 0 markers after pass 11 and 0 after its antenna diodes); F36 (R36 without the ECO stage): 9 routing violations, 5 shorts, 3 LVS shorts; R36, the flow's own route of G35c, 9 router markers after 21 passes (R20: 4,279 at sign-off) | sign-off `routing` and `lvs`, run E56; runs F36, R36 (commit 8b50fa6) and R20 |
+| detailed route | no violation | none at sign-off on E56 (routing rules, shorts, opens and LVS clean; the router's last route, E56's, ended with 0 markers after pass 11 and 0 after its antenna diodes); F36 (R36 without the ECO stage): 9 routing violations, 5 shorts, 3 LVS shorts; R36, the flow's own route of G35c, 9 router markers after 21 passes (R20: 4,279 at sign-off). Current RTL: R85, the route of G80 with its bank rows balanced, 567 markers after pass 12, stopped (no database) | sign-off `routing` and `lvs`, run E56; runs F36, R36 (commit 8b50fa6) and R20; run R85 (commit 0ba8ac2) |
 | utilization, routed | reported | 64.2% (842,375 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run E56 |
 | static IR drop, full-toggle shift | under 2% at 1.25 times the power | 1.033% on VDD and 1.200% on VSS at its own power (331 mW), 1.29% and 1.50% at 1.25 times (worst VSS node at 922.6, 820.3 um) | `make flow-shift-ir`, run E56 (maps `runs/ir_shift_vdd_e56.png`, `runs/ir_shift_vss_e56.png`); F36: 1.042% and 1.100% |
 | static IR drop, workload | under 1.6% at workload power | 0.382% on VDD, 0.414% on VSS at 193.5 mW (0.48% and 0.52% at 1.25 times) | sign-off `ir` and `power`, run E56 |
@@ -103,7 +107,7 @@ as such (see Open, item 8).
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on run E56's final database |
 | hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | E56: abstract's 1,259 pins as in the database; 472 functional and 136 shift Liberty values at each of three corners within tolerance of flat timing; every net annotated in each corner's SPEF (289 driver pins with no net, the tree's dummy loads, are not nets) | `make handoff handoff-check` on run E56's final database |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 16 minutes on 14 cores at ff88226 (25 minutes on two cores beside run S80's detailed route at fe2ad59) | `.ci/run` at commits ff88226 and fe2ad59 |
+| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 16 minutes on 14 cores at ff88226 (25 and 29 minutes on two cores beside a detailed route at fe2ad59 and 0ba8ac2) | `.ci/run` at commits ff88226, fe2ad59 and 0ba8ac2 |
 
 The draw changed with the RTL of 92c4dc4. Survivor 91 makes a port's
 first-column check always pass, which no legal sequence can see because
@@ -181,22 +185,25 @@ ECO stage) or R20. Placement figures are those of run P19, clock-tree and
 global-route figures those of C31, G31b and G35c. By the classes of the
 closure work:
 
-1. Routability: open again for the current RTL. S80's global route (G80)
-   has 66 rows of global-route cells over the banks with more Metal5
-   crossings than the detailed router has tracks (162 in excess; G35c had 36
-   and 64, G35b 7 and 9), though the crossings per bank column are those of
-   earlier runs. Both of its repairs' incremental routes ended without
-   overflow, so the stage's route of every net did not run, and R80 followed
-   R31 (6,122 markers after pass 8, R36 1,900). Forcing that route after a
-   completed incremental route (G81) left 3 overflows, and the repair's
-   incremental route on it stopped on the router's usage fault (GRT-0228); a Metal5 region adjustment over the banks (G82) replaced
-   the closed pad rows' capacity and overflowed. Routing every net of G80 again in a session of its own (G84)
-   left 17 rows with 30 in excess, so the incremental routes are what packs
-   the rows, but that route had 9 overflows and undid the repair (-6.872 ns),
-   and the repair's incremental route on it stopped on GRT-0228. The next
-   step is a final route of every net that ends without overflow, with a
-   repair after it that does not rest on an incremental route over an
-   overflowing one (`runs/resets.rst`). Fixed on E56, of the earlier RTL (sign-off routing
+1. Routability: open for the current RTL. S80's global route (G80) leaves
+   66 rows of global-route cells over the banks with more Metal5 crossings
+   than the detailed router has tracks (162 in excess; G35c had 36 and 64),
+   packed there by the repairs' incremental routes (a fresh route of every
+   net, G84, left 17 rows, but 9 overflows and an undone repair; G81, G82
+   and G84 are in `runs/resets.rst`). The detailed-route stage now moves
+   crossings out of such rows before it routes (`flow/balance_bank_rows.py`,
+   commit 0ba8ac2: 220 crossings moved on G80, every row two tracks to
+   spare). Its route R85 ran ahead of R36 from pass 8 (778 markers after
+   pass 10 against R36's 1,201, and R80's 6,122 after pass 8), but the
+   Metal5 shorts over the banks that remain (368 after pass 10) sit in rows
+   that keep their two free tracks, and the passes slowed to one thread;
+   it was stopped in pass 13 (567 markers after pass 12, against R36's
+   666), since passes 11 and 12 ran in one thread for 90 and 50 minutes and
+   the eight left would have run past the session; it wrote no database.
+   So no routed database of the current RTL exists, and the ECO rounds, the
+   final stage and sign-off have not run on it. The markers left are mostly
+   Metal5 shorts over the banks where long crossings turn across their
+   neighbours' tracks; their cause is not yet found (`runs/resets.rst`). R86, the same route bound to 11 passes for an early sign-off reading, was stopped in pass 2 so as not to slow R85. Fixed on E56, of the earlier RTL (sign-off routing
    and LVS clean, 0 router markers). The Metal5 crossings over the upright banks were tabled by
    source and cut by anchoring registers and stages (P13 to P16), the
    supply stacks over the banks thinned to every fourth stripe (G19, G20),
@@ -253,9 +260,11 @@ closure work:
    In every stage of S80 up to global routing, as in E56 at sign-off, the
    worst paths run around one loop: a read port's oldest queue entry
    (`entry_q`), the window check of its slot and column, its set's arbiter,
-   and the grant back to the queue's pop. Shortening that loop in the RTL
-   (for example slot fields kept one-hot in the queue, so that the check
-   needs no multiplexer) is the next idea; it would need another layout.
+   and the grant back to the queue's pop. Without wires that loop has 2.4
+   to 2.7 ns of slack (probe P86, `runs/resets.rst`), and slot fields kept
+   one-hot made it slower, so its miss lies in wires and clocks; on G80 the
+   worst path after repair is a request input into `u_full0_port.entry_q`
+   (2.7 ns of input delay, its register clocked 0.200 ns early).
    Output hold is met in every mode on E50 to E56 (F36: -0.120 ns in capture at
    `recon_out_data`, whose group-3 stages' gated clock drove 32 registers
    from one buffer, a net that the ECO stage splits); holding those outputs
@@ -303,14 +312,15 @@ closure work:
    what is left of a working session, so its stages' databases carry over
    between sessions in `build/`. S80 reached the global route in 33 minutes
    (synthesis to placement 12, the tree 4, global routing 17); its detailed
-   route was stopped (item 1), and it did not reach the ECO rounds. On E56,
+   routes (R80 and, with the bank rows balanced at 0ba8ac2, R85) were
+   stopped (item 1), and it did not reach the ECO rounds. On E56,
    of the earlier RTL,
    the own checks were run one by one as `make signoff` runs them, and all
    passed (scan shift 70 of 70, four-state 38 of 38, BIST through the ring
    96 of 96, hand-off views with their check).
 9. CI takes 11 to 27 minutes in a clean clone on 14 cores (16 at ff88226),
-   and 25 minutes on two cores beside S80's detailed route at fe2ad59; the
-   commits after ff88226 change only README.md.
+   and 25 to 29 minutes on two cores beside a detailed route (fe2ad59,
+   0ba8ac2: 8 of 8); the commits after 0ba8ac2 change only documents.
    Every check that CI made stays in it.
 10. Fixed. The bench does not reach inside the block, so sign-off's
     `design` check passes, with `bench` 17 of 17, coverage 98.5% and
@@ -326,4 +336,4 @@ Other open points:
   SDC times it.
 - Global placement's result depends on the thread count (P13 and P14 differ
   only in 4 against 8 threads); the flow runs at `FLOW_THREADS` (14 by default, as in P31).
-- The RTL is frozen at commit 92c4dc4 for run S80. Runs up to E71 used the RTL of d29e439.
+- The RTL is frozen at commit 92c4dc4 for runs S80 to R85. Runs up to E71 used the RTL of d29e439.
