@@ -153,6 +153,7 @@ line counts the steps. It takes about 15 to 25 minutes.
 | `make flow-final-checks`, `make flow-shift-ir`, `make flow-timing-final` | hold-buffer area, shift edges at both corners and utilization; the shift-mode IR drop on both rails with a map picture of each; setup and hold of every mode at each corner, one a session |
 | `FLOW_ROUTE_PASSES=N`, `FLOW_ROUTE_SCHEDULE=wideN` or `wideN@P` with `make route` | a lower bound on the detailed router's passes (20 by default); the router run pass by pass with its repair passes on regions of N global-route cells (from pass P), an experiment that the flow does not use (`flow/route_schedule.tcl`) |
 | `DB=... KEEP_OUT=0 OUT=... openroad -exit flow/report_bank_rows.tcl` | Metal5 crossings of each row of global-route cells over each upright bank against the tracks that the detailed router can use; `tools/route_markers_table.py` tables a router marker report by kind, layer and bank |
+| `openroad -python -no_init -exit flow/balance_bank_rows.py IN.odb OUT.odb REPORT` | moves Metal5 crossings out of bank rows with fewer than two free tracks (the detailed-route stage runs it; `build/flow/reports/5_2_bank_rows.txt` lists the moves) |
 | `make flow-clocks` | clock insertion and skew at register and macro pins on a built stage (`STAGE=`) |
 | `make flow-recon-hop` | setup slack of the reconstruction bus's one full-period hop on a built stage (`STAGE=5_1_grt` or `final`) |
 | `make scan-sim`, `make four-state` | the scan shift simulation of all 16 chains and the four-state simulation on the placed database |
