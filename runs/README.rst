@@ -3,7 +3,7 @@ Runs
 
 Runs P10 to E71 use the RTL of commit d29e439 (BIST compare inside the banks,
 after the registered fill inputs, set grants and port tables of be10252).
-Runs S80 to R86 use that of 92c4dc4, whose ring registers follow each BIST
+Runs S80 to F87 use that of 92c4dc4, whose ring registers follow each BIST
 run and see a core reset alone through a synchronizer (`resets <resets.rst>`_).
 
 One line per run of the flow that decided something. Timing is setup at the
@@ -1178,4 +1178,24 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not routed
      - not run
      - not read
+     - `resets <resets.rst>`_
+   * - R87
+     - 0ba8ac2 with ``FLOW_ROUTE_PASSES=5`` (14 threads), on G80
+     - detailed route with the bank rows balanced, six passes (64 minutes), database written
+     - not read
+     - not read
+     - not read
+     - 0
+     - 3,950 router markers after pass 5 (as R85)
+     - not read
+     - `resets <resets.rst>`_
+   * - F87
+     - 0ba8ac2 (14 threads), on R87 without the ECO stage
+     - final stage, ``signoff run --only`` without the DRC deck and the function checks
+     - -1.968 (func and bist, slow; 822 endpoints); recovery -0.313
+     - -514.9
+     - +0.052 ns (func, fast)
+     - 0
+     - 1,597 shorts, 3,764 markers; LVS 295 shorts; 117 antenna nets
+     - 0.831
      - `resets <resets.rst>`_

@@ -289,3 +289,42 @@ routed database. Its first two passes matched R85's (64,893 and 39,895
 markers) but took 45 minutes beside R85, so it could not have ended within
 the session, and it was stopped in pass 2 in R85's favour; it wrote no
 database.
+
+R87 and F87: a sign-off reading on a six-pass route
+---------------------------------------------------
+
+R87 was the same stage bound to six passes (``FLOW_ROUTE_PASSES=5``, 14
+threads, 64 minutes), so that a routed database of the current RTL could
+be read by sign-off within the session. Its passes gave exactly R85's
+counts (64,893 to 3,950 after pass 5), so the stage repeats at 13 and 14
+threads. F87 is the final stage on R87's database with no ECO round
+(``make final FLOW_ECO_LAST=5_2_route``; extraction, netlist and GDS in a
+minute), then ``signoff run --only`` with every layout, timing and logic
+check but the DRC deck (14 cores, 10.5 minutes). The function checks
+(bench, coverage, mutants) ran in CI on the same RTL and are not repeated.
+
+.. code-block:: text
+
+   passed   size, structure, placement, crossings (14), grid (7), macros (11), parasitics,
+            corners (18), constrained (33), clocks (41), exceptions (3), gatesim (24),
+            power (5; 191.6 mW on the workload), sdc (40), ir (2; 0.398%), equiv (6), rtl (6)
+   failed   routing  1,597 shorts and 3,764 rule markers (928 Metal5 shorts): the route stopped after pass 5
+            lvs      295 shorts, from the same route
+            antenna  117 nets (no ECO round, so no diodes after routing)
+            slack    setup -1.968 ns in func and bist at the slow corner (822 endpoints,
+                     u_full0_port.entry_q[28] to entry_q[33]); recovery -0.313 ns in func
+                     and bist at the slow corner (37 endpoints, u_clocking.u_core_reset_sync
+                     to u_quarter_port.place_after[7]); hold met everywhere (worst +0.052 ns, func, fast)
+            electrical  fanout 32 at the two group-3 reconstruction clock buffers; slew over at
+                     6 SRAM inputs and load over at 169 SRAM outputs (typical corner)
+
+So on the mended RTL every check that does not need a clean route or the ECO
+stage passes: clocks, IR drop, power, crossings (with the reset crossing of
+the ring's copy), gate-level simulation, equivalence and the RTL match. The
+routing, LVS, antenna and electrical misses are those the ECO stage repairs
+on a clean route (the reconstruction clock buffers are split by
+``flow/clock_fanout.tcl``, the SRAM pins buffered by ``flow/macro_pins.tcl``),
+and F36, R36's route without the ECO stage, read setup -1.440 ns. The
+recovery miss is new: E56 met recovery, and G80's estimate had +0.642 ns on
+the same reset tree (a chain of ``sg13g2_buf_1`` fan-out buffers from the
+core's reset synchronizer). It was not repaired or probed further.

@@ -35,8 +35,12 @@ the detailed router has tracks in 66 rows, and its first detailed route
 detailed-route stage now moves those crossings into rows with tracks to
 spare (commit 0ba8ac2), and its route of G80, R85, ran well ahead of R80
 and of R36 up to pass 10 (see Open, item 1). R85 slowed to one thread in its late passes and was
-stopped in pass 13 with 567 markers, so no routed database of the current
-RTL exists yet. The picture and
+stopped in pass 13 with 567 markers, so no converged route of the current
+RTL exists yet. A six-pass route of it (R87, 3,950 markers) was read by
+sign-off without the ECO stage (F87): clocks, IR drop, power, crossings,
+gate-level simulation, equivalence and the RTL match pass on the mended
+RTL; routing, LVS, antennas, setup (-1.968 ns), recovery (-0.313 ns) and
+the SRAM pins' slew and load fail (`runs/resets.rst`). The picture and
 every routed figure below are of the RTL of d29e439. E56's database was
 lost with the machine, so its figures stand as records only.
 
@@ -201,8 +205,10 @@ closure work:
    it was stopped in pass 13 (567 markers after pass 12, against R36's
    666), since passes 11 and 12 ran in one thread for 90 and 50 minutes and
    the eight left would have run past the session; it wrote no database.
-   So no routed database of the current RTL exists, and the ECO rounds, the
-   final stage and sign-off have not run on it. The markers left are mostly
+   So no converged route of the current RTL exists, and the ECO rounds have
+   not run on it. R87, the same stage bound to six passes (3,950 markers,
+   as R85's), was taken through the final stage and read by sign-off
+   without the DRC deck (F87; 1,597 shorts, LVS 295 shorts). The markers left are mostly
    Metal5 shorts over the banks where long crossings turn across their
    neighbours' tracks; their cause is not yet found (`runs/resets.rst`). R86, the same route bound to 11 passes for an early sign-off reading, was stopped in pass 2 so as not to slow R85. Fixed on E56, of the earlier RTL (sign-off routing
    and LVS clean, 0 router markers). The Metal5 crossings over the upright banks were tabled by
@@ -226,6 +232,11 @@ closure work:
    (design review W1 to W7, `doc/design_review.rst`).
 2. Timing repair: open, setup -0.507 ns in functional and BIST mode at the
    slow corner on E56 (280 endpoints, TNS -39.2 ns; F36: -1.440 ns, 779).
+   On the current RTL, F87 (a six-pass route, no ECO round) reads setup
+   -1.968 ns (822 endpoints) and a new recovery miss of -0.313 ns (37
+   endpoints, the core reset's fan-out buffers into `u_quarter_port`;
+   G80's estimate had +0.642 ns there, E56 met recovery); hold is met in
+   every mode (+0.052 ns worst).
    Repair of slew, setup and hold on global-route parasitics is in the flow
    (G20, G31b), and the ECO stage repairs on the extracted routes at
    sign-off's capacitance scale, with parasitics estimated from placement
@@ -275,7 +286,9 @@ closure work:
 3. Electrical: open, 4 SRAM data pins over their 0.5952 ns slew limit
    (0.5999 ns worst) and 4 SRAM outputs over the 64 fF of their tables
    (70.16 fF worst) at the slow corner on E56 (F36: 75 and 164; E52 without
-   the bank-pin buffers: 78 and 70). Design repair sees these limits but
+   the bank-pin buffers: 78 and 70; F87, the current RTL without the ECO
+   stage: 6 and 169 at the typical corner, and the two group-3
+   reconstruction clock buffers at a fanout of 32). Design repair sees these limits but
    leaves the banks' own pins; the ECO stage buffers each one
    (`flow/macro_pins.tcl`), and the 8 left sit just over their limits.
    Buffering also the pins within 5% of a limit (23 buffers on E56) ran in
@@ -283,18 +296,22 @@ closure work:
    stage and its effect is not known.
    The two clock buffers with a fanout of 32 are split by the ECO stage
    (`flow/clock_fanout.tcl`); sign-off's fanout items pass.
-4. Antennas: fixed on E56 (sign-off `antenna` finds no net; F36: 204).
+4. Antennas: fixed on E56 (sign-off `antenna` finds no net; F36: 204;
+   F87, the current RTL without the ECO stage: 117).
    Each ECO round repairs them after its detailed route in a session of
    its own (`flow/eco_antennas.tcl`: 5 to 11 nets, diodes in 8 to 21 s, a
    route on the kept wires, 0 markers), and writes its database before the
    extraction, which drops the wires' patches (E48: 18,457 minimum-area
    faults).
-5. Clocks: fixed. Every clock item of sign-off passes on E56 (41 items;
+5. Clocks: fixed. Every clock item of sign-off passes on E56, and on F87
+   of the current RTL (41 items;
    `core_clk` port registers within 0.361 ns of their mean at the slow
    corner, clock-pin edges at most 100 ps at typical). The clock-tree
    script delays the scan frame sequencer's branch and the ring root to the
    core mean and buffers every clock pin with an edge over 120 ps.
-6. Power grid and IR drop: fixed. Full-toggle shift drops 1.033% on VDD and
+6. Power grid and IR drop: fixed (F87, the current RTL: workload drop
+   0.398% at 191.6 mW; the full-toggle shift check was not run on it).
+   Full-toggle shift drops 1.033% on VDD and
    1.200% on VSS at its own power on E56 (1.29% and 1.50% at 1.25 times,
    maps in `runs/`), the workload 0.38% and 0.41%. The TopVia2 faults and
    the straps in the banks' halos were fixed (`runs/power_grid.rst`);
@@ -302,7 +319,8 @@ closure work:
    resistance for 75 to 105 tracks a band).
 7. DRC and LVS: fixed on E56. The kit's DRC decks find no violation
    (`signoff run --only drc`, 3,073 s at four cores; F36 was clean too) and
-   LVS no short (also on E52, E54 and E55). Metal density was not checked: sign-off's decks leave it out
+   LVS no short (also on E52, E54 and E55); F87's six-pass route of the
+   current RTL has 295 LVS shorts and was not given to the DRC deck. Metal density was not checked: sign-off's decks leave it out
    by default.
 8. `make signoff` runs the flow, the three ECO rounds, the own checks, the
    hand-off views and the whole sign-off, and exits non-zero on any miss.
