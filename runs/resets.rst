@@ -328,3 +328,14 @@ and F36, R36's route without the ECO stage, read setup -1.440 ns. The
 recovery miss is new: E56 met recovery, and G80's estimate had +0.642 ns on
 the same reset tree (a chain of ``sg13g2_buf_1`` fan-out buffers from the
 core's reset synchronizer). It was not repaired or probed further.
+
+On R87's routed database (after pass 5) the routes hold 1,150 Metal5 pieces
+against the layer's direction over the upright banks (F6 288, F5 178, H1
+131, H0 125, the rest 28 to 70 a bank), 651 of them one track long and 248
+two: the router steps crossings between neighbouring tracks inside the
+banks, and the Metal5 shorts are where those steps cross other crossings.
+At the steps looked at (three nets in F6, under and beside its TopMetal1
+straps) no supply shape and no obstruction lies on Metal5, so the steps
+are the router's own track changes, not detours round the grid. What makes
+it change tracks there, where the rows keep two tracks free, is the open
+question for the next route.
