@@ -327,7 +327,10 @@ on a clean route (the reconstruction clock buffers are split by
 and F36, R36's route without the ECO stage, read setup -1.440 ns. The
 recovery miss is new: E56 met recovery, and G80's estimate had +0.642 ns on
 the same reset tree (a chain of ``sg13g2_buf_1`` fan-out buffers from the
-core's reset synchronizer). It was not repaired or probed further.
+core's reset synchronizer). On F87 its worst path passes ``fanout17309``,
+an ``sg13g2_buf_1`` that drives 292 fF of routed wire with a 1.836 ns edge
+(1.359 ns of delay), the kind of load that the ECO stage's design repair
+resizes; no ECO round ran on R87, so that is not yet shown.
 
 On R87's routed database (after pass 5) the routes hold 1,150 Metal5 pieces
 against the layer's direction over the upright banks (F6 288, F5 178, H1
