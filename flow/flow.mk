@@ -28,7 +28,7 @@ synth: $(FLOW_BUILD)/results/1_synth.v
 floorplan: $(FLOW_BUILD)/2_4_pdn.odb
 place: $(FLOW_BUILD)/3_5_place_dp.odb
 cts: $(FLOW_BUILD)/4_1_cts.odb
-route: $(FLOW_BUILD)/5_2_route.odb
+route: $(FLOW_BUILD)/5_2_route_cont.odb
 eco: $(FLOW_BUILD)/$(FLOW_ECO_LAST).odb
 final: $(FLOW_BUILD)/final.gds
 
@@ -96,9 +96,19 @@ $(eval $(call stamp,5_1_grt,$(FLOW_BUILD)/4_1_cts.odb flow/load.tcl flow/constra
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
 	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_1_grt.log flow/global_route.tcl
 
+# Detailed route
+# The router writes its database only after its last pass, and its late passes take 35 to
+# 50 minutes each here (run R85), so the route runs in two stages: the first passes
+# (FLOW_ROUTE_PASSES, 5 by default, that is six passes, as run R87), then a route on from
+# their database (flow/route_continue.tcl), which writes a database after every pass.
+FLOW_ROUTE_PASSES ?= 5
 $(eval $(call stamp,5_2_route,$(FLOW_BUILD)/5_1_grt.odb flow/load.tcl flow/constraints.tcl flow/detail_route.tcl flow/balance_bank_rows.py flow/route_schedule.tcl flow/route_markers.tcl))
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
-	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_route.log flow/detail_route.tcl
+	FLOW_ROUTE_PASSES=$(FLOW_ROUTE_PASSES) $(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_route.log flow/detail_route.tcl
+
+$(eval $(call stamp,5_2_route_cont,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/constraints.tcl flow/route_continue.tcl flow/route_markers.tcl))
+$(FLOW_BUILD)/5_2_route_cont.odb: $(FLOW_BUILD)/5_2_route_cont.hash
+	$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_route_cont.log flow/route_continue.tcl
 
 # ECO rounds
 # Each round repairs on the routes of the round before and routes only what it changed
@@ -123,7 +133,7 @@ $(call stamp,$(2)_antennas,$(FLOW_BUILD)/$(2)_routed.odb $(FLOW_ECO_ANTENNA_INPU
 $(FLOW_BUILD)/$(2).odb: $(FLOW_BUILD)/$(2)_antennas.hash
 	ECO_OUT=$(2) $$(FLOW_PINNED_OPENROAD) -log $(FLOW_BUILD)/logs/$(2)_antennas.log flow/eco_antennas.tcl
 endef
-$(eval $(call eco_round,5_2_route,5_3_eco))
+$(eval $(call eco_round,5_2_route_cont,5_3_eco))
 $(eval $(call eco_round,5_3_eco,5_4_eco))
 $(eval $(call eco_round,5_4_eco,5_5_eco))
 
