@@ -5,7 +5,7 @@
 # while every other net keeps its wires.
 #
 # The stage runs in rounds (flow/flow.mk), each on the database of the one before: ECO_IN
-# names the database it reads (5_2_route in the first round) and ECO_OUT the one it
+# names the database it reads (5_2_route_cont in the first round) and ECO_OUT the one it
 # writes (ECO_OUT_routed.odb, then flow/eco_antennas.tcl writes ECO_OUT.odb). A round's
 # repair estimates the nets that it changes from placement, and their routes then come out
 # longer: E50's repair read -0.126 ns and its routes -1.033 ns at sign-off; the next round
@@ -18,7 +18,7 @@ source flow/corner_spef.tcl
 source flow/router_wires.tcl
 source flow/route_markers.tcl
 source flow/macro_pins.tcl
-set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route"}]
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route_cont"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
 puts "ECO round: $eco_in to $eco_out"
 read_db $build/$eco_in.odb

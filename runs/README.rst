@@ -1151,7 +1151,7 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - `resets <resets.rst>`_
    * - R85
      - 0ba8ac2 (13 threads), on G80
-     - detailed route with the bank rows balanced (220 crossings moved); stopped in pass 13 after 4 h 43 min, since passes 11 and 12 ran in one thread for 90 and 50 minutes; no database
+     - detailed route with the bank rows balanced (220 crossings moved); stopped in pass 13 after 4 h 43 min, since passes 11 and 12 ran mostly in one thread for 36 and 50 minutes; no database
      - not read
      - not read
      - not read

@@ -243,9 +243,11 @@ Metal5 shorts fell from 5,661 to 1,475 after pass 1 against R80, and after
 pass 5 the Metal5 markers over the upright banks from 5,105 to 581 (F6 195,
 H1 126, H0 92, F5 71, H3 49); R85 is ahead of R36 from pass 8 on. Passes 0
 to 10 took 2 h 6 min, 6 to 12 minutes each, but pass 10 spent 14 of its 21
-minutes on its last tenth in one thread, pass 11 took about 90 minutes and
-pass 12 50, nearly all in one thread. At that pace the eight passes left
-would have taken about seven hours, past the end of the session, and a
+minutes on its last tenth in one thread, and passes 11 and 12 took 36 and
+50 minutes by the router's own timer (DRT-0267), nearly all in one thread
+(an earlier record of this run gave 90 minutes for pass 11, which the log
+does not bear out). At that pace the eight passes left would have taken
+five to seven hours, past the end of the session, and a
 detailed route cannot be taken over by a later one, so R85 was stopped in
 pass 13 and wrote no database. After pass 12, 308 of its 567 markers are
 Metal5 shorts (100 Metal2, 58 Metal3, 41 Metal4). After pass 10, 430 of the 778 markers are Metal5 shorts, 368 of

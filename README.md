@@ -155,7 +155,8 @@ line counts the steps. It takes about 15 to 25 minutes.
 | `make cts`, `make route`, `make eco`, `make final` | the clock tree, global routing with repair and detailed routing, the ECO on the routed database, and the final database, netlist, SPEF and GDS |
 | `make handoff`, `make handoff-check` | the hand-off views of the final database and their agreement check; `make handoff-check-faults` shows the check failing on wrong inputs |
 | `make flow-final-checks`, `make flow-shift-ir`, `make flow-timing-final` | hold-buffer area, shift edges at both corners and utilization; the shift-mode IR drop on both rails with a map picture of each; setup and hold of every mode at each corner, one a session |
-| `FLOW_ROUTE_PASSES=N`, `FLOW_ROUTE_SCHEDULE=wideN` or `wideN@P` with `make route` | a lower bound on the detailed router's passes (20 by default); the router run pass by pass with its repair passes on regions of N global-route cells (from pass P), an experiment that the flow does not use (`flow/route_schedule.tcl`) |
+| `FLOW_ROUTE_PASSES=N`, `FLOW_ROUTE_SCHEDULE=wideN` or `wideN@P` with `make route` | the bound on the detailed route's first stage (5, that is six passes, by default; `build/flow/5_2_route.odb`); the router run pass by pass with its repair passes on regions of N global-route cells (from pass P), an experiment that the flow does not use (`flow/route_schedule.tcl`) |
+| `FLOW_ROUTE_MORE_PASSES=N`, `FLOW_ROUTE_FROM=DB` with `make route` | the bound on the second stage, which routes on from the first stage's database in the router's incremental mode (20 by default, its three counting passes included; `build/flow/5_2_route_cont.odb`, `flow/route_continue.tcl`); it writes a database after every pass into `build/flow/5_2_route_passes/`, and `FLOW_ROUTE_FROM` names one to go on from after a stopped run |
 | `DB=... KEEP_OUT=0 OUT=... openroad -exit flow/report_bank_rows.tcl` | Metal5 crossings of each row of global-route cells over each upright bank against the tracks that the detailed router can use; `tools/route_markers_table.py` tables a router marker report by kind, layer and bank |
 | `openroad -python -no_init -exit flow/balance_bank_rows.py IN.odb OUT.odb REPORT` | moves Metal5 crossings out of bank rows with fewer than two free tracks (the detailed-route stage runs it; `build/flow/reports/5_2_bank_rows.txt` lists the moves) |
 | `make flow-clocks` | clock insertion and skew at register and macro pins on a built stage (`STAGE=`) |
