@@ -1199,3 +1199,43 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 1,597 shorts, 3,764 markers; LVS 295 shorts; 117 antenna nets
      - 0.831
      - `resets <resets.rst>`_
+   * - R88
+     - bc6338c's route continuation as a script of its own (14 threads), on R87
+     - detailed route continued in the router's incremental mode; three counting passes (1.5 minutes), stopped in its first repair pass for R89
+     - not read
+     - not read
+     - not read
+     - 0
+     - 3,941 router markers after the counting passes (R87: 3,950)
+     - not read
+     - `resets <resets.rst>`_
+   * - R89
+     - bc6338c (14 threads), on R87
+     - ``make route``: the second route stage on R87's database, a database after every pass; running at landing
+     - not read
+     - not read
+     - not read
+     - 0
+     - 543 router markers after pass 12 (R85: 567); 260 of pass 10's 800 at H1's north-east corner
+     - not read
+     - `resets <resets.rst>`_
+   * - R90
+     - experiment, not committed (8 threads), on R89's pass-10 snapshot
+     - detailed route continued with the repair passes on regions of 14 cells; stopped in its second pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 730 router markers after one pass of 24 minutes (R89: 662 after 17)
+     - not read
+     - `resets <resets.rst>`_
+   * - P91
+     - bc6338c (8 threads), on R89's pass-11 snapshot
+     - route stage finished from the snapshot with no repair pass, then the first ECO round's repair; its detailed route stopped after its counting passes
+     - -1.968 before repair; -0.388 after (estimate), +0.080 with touched nets on their global routes
+     - -519.3; -8.75 after
+     - -0.254 (slow) on the global routes
+     - 0
+     - 662 router markers; 5,802 in the ECO round's route after its counting passes
+     - not read
+     - `resets <resets.rst>`_

@@ -344,3 +344,103 @@ straps) no supply shape and no obstruction lies on Metal5, so the steps
 are the router's own track changes, not detours round the grid. What makes
 it change tracks there, where the rows keep two tracks free, is the open
 question for the next route.
+
+The detailed route across sessions (R88, R89, R90, probe P91)
+--------------------------------------------------------------
+
+The router writes its database only after its last pass, so a route that
+needs more passes than a session holds was lost (R85). A database that
+already holds wires puts the router in its incremental mode: its first
+three passes, which otherwise rip up and route every net in every region,
+route only the nets without wires, and each region's check counts the
+markers; the repair passes then start on those markers, with the costs of
+the router's own pass 3 onwards. Since commit bc6338c the route stage runs
+in two parts: ``flow/detail_route.tcl`` bound to six passes (``5_2_route``,
+as R87), then ``flow/route_continue.tcl`` (``5_2_route_cont``), which reads
+that database, takes the fill cells out, routes on with a database written
+after every pass (the router's snapshot, ``build/flow/5_2_route_passes/``)
+and puts the fill back. ``FLOW_ROUTE_FROM`` names a snapshot, or any
+routed database, to go on from after a stopped run, and
+``FLOW_ROUTE_MORE_PASSES`` bounds the second part (20 by default).
+
+R88 (14 threads) ran the second part's route as a script of its own on
+R87's database: its three counting passes took 38, 36 and 14 s and found
+3,943, 3,931 and 3,941 markers (R87 wrote 3,950), and it was stopped in
+its first repair pass so that the committed stage could run instead.
+
+R89 is ``make route`` at commit bc6338c on S80's build (14 threads,
+``FLOW_CPUS=0-13``). The first part's inputs are unchanged since R87, so
+R87's database stands as its output and only the second part ran. Markers
+after each of its passes, from the router's DRT-0199 lines, with the
+minutes of each pass (DRT-0267), against R85, whose passes 6 to 12 ran at
+the same costs from the same database:
+
+.. code-block:: text
+
+   pass       0-2      3      4      5      6      7      8      9     10     11     12
+   R89      3,941  3,306  2,824  2,492  2,125  2,030  1,556  1,175    800    662    543
+   minutes    1.1    7.9    5.8    5.4    7.1    4.7   10.4   10.5   18.6   16.6   43.8
+   R85 (pass 6 on)          3,061  2,636  1,628  1,212    778    696    567
+
+The continued route behaves as the uninterrupted one: R89's three extra
+passes at the base costs (3 to 9 against R85's 6 to 9) brought it to
+R85's count by pass 10, where the costs rise, and it is slightly ahead
+after that. Its late passes are as slow as R85's: from pass 10 on, most of
+each pass runs in one thread while 13 cores wait.
+
+Where the markers stay. After pass 10 (``runs/r89_markers_iter10.png``,
+drawn by ``flow/layout_image.py`` from the snapshot and the marker report of
+that pass) 260 of the 800 markers lie within 50 um of the north-east
+corner of the half bank H1 (``g_half_bank[1]``, x 1230 to 1300 um,
+y 1050 to 1110 um), 122 of them Metal5 shorts, where the bank's top edge
+meets the channel east of it and the north band: the nets there are the
+half bank's read data and the half port's nets that run from the channel
+over the bank's top rows into the band. The same window held 251 of R85's
+778 markers after its pass 10, 520 of R87's 3,950 after pass 5 and 533 of
+R89's 2,492 after its pass 5: the passes between R87's pass 5 and R89's
+pass 5 did not touch it, and since then it has halved where the rest fell
+to a fifth; the rest of R89's markers are
+spread over the banks' Metal5 rows (F6 101, F5 61, H0 48, H3 42) and the
+channels. A count of the routed nets in 8 um squares (from a DEF of the
+pass-10 snapshot) finds 56 to 65 nets in each square at that corner; the
+mirrored corner of H0 (north-west, x 1000 to 1020 um) holds as many (58 to
+62; 262 markers after R87's pass 5, 29 after R89's pass 10), so the count
+alone does not explain it, and the corner's cause is not found. The VDD
+strap on TopMetal1 at x = 1,281 to 1,289 um, with its stack of vias down to
+each standard-cell row's rail, stands 18 um east of H1's pin edge
+(x = 1,262.8 um) there.
+
+R90 (an experiment, not committed; 8 threads on cores shared with R89) read
+the pass-10 snapshot, counted its markers in one incremental pass (800, as
+R89), and ran the router's pass-10 costs on regions of 14 cells (100.8 um)
+instead of 7: 730 markers after 24 minutes, against R89's 662 after its
+pass 11 on regions of 7 cells in 17 minutes. It was stopped in its second
+pass; wider regions do not clear the corner faster, as R33 and R34 found
+for the early passes.
+
+Probe P91 (8 threads, not a flow run) took R89's pass-11 snapshot through
+the second part with no repair pass (``FLOW_ROUTE_FROM``,
+``FLOW_ROUTE_MORE_PASSES=0``: one counting pass, 662 markers, fill, 215 s)
+and into the first ECO round, to read its repair on the current RTL before
+any ECO round has a clean route to start from:
+
+.. code-block:: text
+
+   ECO before repair, slow: setup WNS -1.968 ns, TNS -519.331 ns, hold WNS 0.105 ns
+   ECO before repair, fast: setup WNS 1.056 ns, hold WNS -0.022 ns
+   ECO buffers at bank pins: 17; bank pins over a limit after their buffers: 0
+   ECO buffers beside slow drivers: 14
+   ECO after setup and hold repair, slow: setup WNS -0.388 ns, TNS -8.750 ns, hold WNS 0.105 ns
+   ECO after setup and hold repair, fast: setup WNS 1.062 ns, hold WNS 0.053 ns
+   ECO: 3482 touched nets, 2813 wires removed
+   ECO touched nets on their global routes, slow: setup WNS 0.080 ns, hold WNS -0.254 ns, TNS -1.009 ns
+   ECO touched nets on their global routes, fast: setup WNS 1.167 ns, hold WNS -0.144 ns, TNS -0.533 ns
+
+So the stage's repair takes the routed -1.968 ns (F87's figure, on the same
+RTL) to -0.388 ns on its own estimate, and to +0.080 ns with the touched
+nets on their global routes; hold reads -0.254 ns at the slow corner on
+those global routes, which the round's detailed route and the next rounds
+have to show. Its detailed route, on the 662 markers left and the touched
+nets, counted 5,802 markers after its three counting passes and was stopped
+there: an ECO round on a route that still holds the corner's markers would
+run into the same slow passes. These are estimates, not sign-off readings.

@@ -34,13 +34,19 @@ the detailed router has tracks in 66 rows, and its first detailed route
 (R80) was stopped in pass 9 on the path of R31, which never converged. The
 detailed-route stage now moves those crossings into rows with tracks to
 spare (commit 0ba8ac2), and its route of G80, R85, ran well ahead of R80
-and of R36 up to pass 10 (see Open, item 1). R85 slowed to one thread in its late passes and was
-stopped in pass 13 with 567 markers, so no converged route of the current
-RTL exists yet. A six-pass route of it (R87, 3,950 markers) was read by
-sign-off without the ECO stage (F87): clocks, IR drop, power, crossings,
-gate-level simulation, equivalence and the RTL match pass on the mended
-RTL; routing, LVS, antennas, setup (-1.968 ns), recovery (-0.313 ns) and
-the SRAM pins' slew and load fail (`runs/resets.rst`). The picture and
+and of R36 up to pass 10 (see Open, item 1). R85 slowed to one thread in
+its late passes and was stopped in pass 13 with 567 markers, since the
+router writes its database only after its last pass. The route stage now
+runs in two parts (commit bc6338c): six passes, then a route on from their
+database in the router's incremental mode that writes a database after
+every pass, so a route can go on across sessions. Its run R89, on the
+six-pass route R87, had 543 markers after pass 12 (R85: 567), with a third
+of pass 10's markers at one corner of the half bank H1 that no pass has cleared, and was
+still running at landing: no converged route of the current RTL exists yet.
+R87 was read by sign-off without the ECO stage (F87): clocks, IR drop,
+power, crossings, gate-level simulation, equivalence and the RTL match pass
+on the mended RTL; routing, LVS, antennas, setup (-1.968 ns), recovery
+(-0.313 ns) and the SRAM pins' slew and load fail (`runs/resets.rst`). The picture and
 every routed figure below are of the RTL of d29e439. E56's database was
 lost with the machine, so its figures stand as records only.
 
@@ -100,7 +106,7 @@ as such (see Open, item 8).
 | hold buffers | under 10% of cell area | 1,731 buffers, 26,556 um², 3.15% of 842,375 um² (F36: 1,695, 3.14%) | `flow/check_hold_area.tcl`, run E56 |
 | global route | no overflow | G35c: 0 overflows in every route that stands (the last incremental route stopped on 4 and every net was routed again), 36 bank rows with 64 crossings in excess (G35b: 7 and 9; G33 before the pad-row change: 71 and 158), setup -0.055 ns and 218 antenna nets at the end (estimated); G31b: 0 overflows in every route, the incremental ones after repair and diodes included, with the supply pad rows and TopMetal1 closed over the banks (G32 on the 8-thread placement: overflow left after the diodes) | runs G35b and G35c, commit 8b50fa6; run G31b, commit 613f3aa |
 | timing after global routing and repair | met | setup +0.003 ns, hold +0.140 ns slow and +0.050 ns fast, estimated; 394 antenna diodes, then 8 antenna nets after the second repair | run G31b, commit 613f3aa |
-| detailed route | no violation | none at sign-off on E56 (routing rules, shorts, opens and LVS clean; the router's last route, E56's, ended with 0 markers after pass 11 and 0 after its antenna diodes); F36 (R36 without the ECO stage): 9 routing violations, 5 shorts, 3 LVS shorts; R36, the flow's own route of G35c, 9 router markers after 21 passes (R20: 4,279 at sign-off). Current RTL: R85, the route of G80 with its bank rows balanced, 567 markers after pass 12, stopped (no database) | sign-off `routing` and `lvs`, run E56; runs F36, R36 (commit 8b50fa6) and R20; run R85 (commit 0ba8ac2) |
+| detailed route | no violation | none at sign-off on E56 (routing rules, shorts, opens and LVS clean; the router's last route, E56's, ended with 0 markers after pass 11 and 0 after its antenna diodes); F36 (R36 without the ECO stage): 9 routing violations, 5 shorts, 3 LVS shorts; R36, the flow's own route of G35c, 9 router markers after 21 passes (R20: 4,279 at sign-off). Current RTL: R85, the route of G80 with its bank rows balanced, 567 markers after pass 12, stopped (no database); R89, the route's second part on R87's six passes, 543 after pass 12, running at landing | sign-off `routing` and `lvs`, run E56; runs F36, R36 (commit 8b50fa6) and R20; runs R85 (commit 0ba8ac2) and R89 (commit bc6338c) |
 | utilization, routed | reported | 64.2% (842,375 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run E56 |
 | static IR drop, full-toggle shift | under 2% at 1.25 times the power | 1.033% on VDD and 1.200% on VSS at its own power (331 mW), 1.29% and 1.50% at 1.25 times (worst VSS node at 922.6, 820.3 um) | `make flow-shift-ir`, run E56 (maps `runs/ir_shift_vdd_e56.png`, `runs/ir_shift_vss_e56.png`); F36: 1.042% and 1.100% |
 | static IR drop, workload | under 1.6% at workload power | 0.382% on VDD, 0.414% on VSS at 193.5 mW (0.48% and 0.52% at 1.25 times) | sign-off `ir` and `power`, run E56 |
@@ -111,7 +117,7 @@ as such (see Open, item 8).
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on run E56's final database |
 | hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | E56: abstract's 1,259 pins as in the database; 472 functional and 136 shift Liberty values at each of three corners within tolerance of flat timing; every net annotated in each corner's SPEF (289 driver pins with no net, the tree's dummy loads, are not nets) | `make handoff handoff-check` on run E56's final database |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 14 minutes on an idle machine at 5f7e062 (25 and 29 minutes on two cores beside a detailed route at fe2ad59 and 0ba8ac2) | `.ci/run` at commits 5f7e062, fe2ad59 and 0ba8ac2 |
+| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 16 minutes at 373c34e beside two detailed routes, 14 minutes on an idle machine at 5f7e062 (25 and 29 minutes on two cores beside a detailed route at fe2ad59 and 0ba8ac2) | `.ci/run` at commits 373c34e, 5f7e062, fe2ad59 and 0ba8ac2 |
 
 The draw changed with the RTL of 92c4dc4. Survivor 91 makes a port's
 first-column check always pass, which no legal sequence can see because
@@ -200,18 +206,26 @@ closure work:
    crossings out of such rows before it routes (`flow/balance_bank_rows.py`,
    commit 0ba8ac2: 220 crossings moved on G80, every row two tracks to
    spare). Its route R85 ran ahead of R36 from pass 8 (778 markers after
-   pass 10 against R36's 1,201, and R80's 6,122 after pass 8), but the
-   Metal5 shorts over the banks that remain (368 after pass 10) sit in rows
-   that keep their two free tracks, and the passes slowed to one thread;
-   it was stopped in pass 13 (567 markers after pass 12, against R36's
-   666), since passes 11 and 12 ran in one thread for 90 and 50 minutes and
-   the eight left would have run past the session; it wrote no database.
-   So no converged route of the current RTL exists, and the ECO rounds have
-   not run on it. R87, the same stage bound to six passes (3,950 markers,
-   as R85's), was taken through the final stage and read by sign-off
-   without the DRC deck (F87; 1,597 shorts, LVS 295 shorts). The markers left are mostly
-   Metal5 shorts over the banks where long crossings turn across their
-   neighbours' tracks; their cause is not yet found (`runs/resets.rst`). R86, the same route bound to 11 passes for an early sign-off reading, was stopped in pass 2 so as not to slow R85. Fixed on E56, of the earlier RTL (sign-off routing
+   pass 10 against R36's 1,201), but slowed to one thread in its late
+   passes (36 and 50 minutes for passes 11 and 12) and was stopped in pass
+   13 with 567 markers and no database, since the router writes one only
+   after its last pass. The stage now runs in two parts (commit bc6338c,
+   `flow/route_continue.tcl`): six passes (R87, 3,950 markers, 64 minutes),
+   then a route on from that database in the router's incremental mode,
+   with a database after every pass, which `FLOW_ROUTE_FROM` resumes from.
+   Its run R89 matched R85 (800 markers after pass 10, 662 after 11, 543
+   after 12) at 17 to 44 minutes a pass, and was still running at landing,
+   so no converged route of the current RTL exists, and the ECO rounds have
+   not run on one. A third of pass 10's markers (260 of 800) lie at the
+   north-east corner of the half bank H1, where the bank's top edge meets
+   the channel and the north band; the same window held 520 of R87's
+   markers and 251 of R85's after pass 10, and no pass has cleared it. The
+   mirrored corner of H0 carries as many nets and was cleared, so its cause
+   is not found; wider router regions (R90) cleared it no faster. The rest
+   are Metal5 shorts over the banks, where long crossings turn across
+   their neighbours' tracks, and markers in the channels
+   (`runs/resets.rst`, `runs/r89_markers_iter10.png`). F87 read R87's
+   route without the ECO stage (1,597 shorts, LVS 295 shorts). R86, the same route bound to 11 passes for an early sign-off reading, was stopped in pass 2 so as not to slow R85. Fixed on E56, of the earlier RTL (sign-off routing
    and LVS clean, 0 router markers). The Metal5 crossings over the upright banks were tabled by
    source and cut by anchoring registers and stages (P13 to P16), the
    supply stacks over the banks thinned to every fourth stripe (G19, G20),
@@ -237,7 +251,11 @@ closure work:
    -1.968 ns (822 endpoints) and a new recovery miss of -0.313 ns (37
    endpoints, the core reset's fan-out buffers into `u_quarter_port`;
    G80's estimate had +0.642 ns there, E56 met recovery); hold is met in
-   every mode (+0.052 ns worst).
+   every mode (+0.052 ns worst). Probe P91 ran the first ECO round's repair on
+   R89's route after pass 11 (662 markers): from -1.968 ns to -0.388 ns on
+   its own estimate, +0.080 ns with the touched nets on their global routes
+   (where hold read -0.254 ns at the slow corner); its detailed route was
+   stopped after its counting passes, so no sign-off reading follows.
    Repair of slew, setup and hold on global-route parasitics is in the flow
    (G20, G31b), and the ECO stage repairs on the extracted routes at
    sign-off's capacitance scale, with parasitics estimated from placement
@@ -333,15 +351,18 @@ closure work:
    between sessions in `build/`. S80 reached the global route in 33 minutes
    (synthesis to placement 12, the tree 4, global routing 17); its detailed
    routes (R80 and, with the bank rows balanced at 0ba8ac2, R85) were
-   stopped (item 1), and it did not reach the ECO rounds. On E56,
+   stopped (item 1), and its two-part route at bc6338c (R87, then R89)
+   had not converged at landing, so it did not reach the ECO rounds. The
+   second part's snapshots (`build/flow/5_2_route_passes/`) carry the
+   route over to the next session (`FLOW_ROUTE_FROM`). On E56,
    of the earlier RTL,
    the own checks were run one by one as `make signoff` runs them, and all
    passed (scan shift 70 of 70, four-state 38 of 38, BIST through the ring
    96 of 96, hand-off views with their check).
 9. CI takes 11 to 27 minutes in a clean clone on 14 cores (16 at ff88226),
    and 25 to 29 minutes on two cores beside a detailed route (fe2ad59,
-   0ba8ac2: 8 of 8); 14 minutes at 5f7e062, after which only documents
-   changed.
+   0ba8ac2: 8 of 8); 14 minutes at 5f7e062, and 16 minutes at 373c34e
+   (8 of 8) beside R89 and R90, after which only documents changed.
    Every check that CI made stays in it.
 10. Fixed. The bench does not reach inside the block, so sign-off's
     `design` check passes, with `bench` 17 of 17, coverage 98.5% and
@@ -357,4 +378,4 @@ Other open points:
   SDC times it.
 - Global placement's result depends on the thread count (P13 and P14 differ
   only in 4 against 8 threads); the flow runs at `FLOW_THREADS` (14 by default, as in P31).
-- The RTL is frozen at commit 92c4dc4 for runs S80 to R85. Runs up to E71 used the RTL of d29e439.
+- The RTL is frozen at commit 92c4dc4 for runs S80 to R89. Runs up to E71 used the RTL of d29e439.
