@@ -1239,3 +1239,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - 662 router markers; 5,802 in the ECO round's route after its counting passes
      - not read
      - `resets <resets.rst>`_
+   * - P92
+     - experiment, not committed (7 threads), on R89's pass-12 snapshot
+     - the wires of the 287 nets through H1's north-east corner destroyed, then routed on in the incremental mode; stopped after its first repair pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 985 router markers after the first repair pass, 214 of them at the corner
+     - not read
+     - `resets <resets.rst>`_

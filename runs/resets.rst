@@ -418,6 +418,24 @@ pass 11 on regions of 7 cells in 17 minutes. It was stopped in its second
 pass; wider regions do not clear the corner faster, as R33 and R34 found
 for the early passes.
 
+Probe P92 (7 threads, not committed) read R89's pass-12 snapshot, destroyed
+the wires of all 287 nets with a wire inside that window, and routed on in
+the incremental mode (the three counting passes route the nets without
+wires on their guides, then the repair passes from the router's pass 3):
+3,794, 1,335 and 1,124 markers after the counting passes and 985 after the
+first repair pass, 214 of them in the window (75 Metal2 shorts, 43 Metal5).
+So a fresh route of the corner's nets on their guides crowds the corner
+again: the corner is short of room for what the global route sends through
+it, not left in a bad state by the passes before. The upper half banks stand
+29 um taller than the full banks at their top (1,073.9 against 1,044.5 um),
+so a net between the channel east of H1 and the half port's cells above
+the half banks either turns round H1's top corner, between the bank and the
+north band's rows, or crosses the bank's top rows on Metal5, the only layer
+open over it; the same holds for H0's corner on the west, which clears.
+Whether the corner needs more room in the floorplan (the band's rows
+further from the half banks' tops) or less traffic (the half port's cells
+nearer the channel) is left for the next layout run; neither was tried.
+
 Probe P91 (8 threads, not a flow run) took R89's pass-11 snapshot through
 the second part with no repair pass (``FLOW_ROUTE_FROM``,
 ``FLOW_ROUTE_MORE_PASSES=0``: one counting pass, 662 markers, fill, 215 s)

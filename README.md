@@ -221,7 +221,13 @@ closure work:
    the channel and the north band; the same window held 520 of R87's
    markers and 251 of R85's after pass 10, and no pass has cleared it. The
    mirrored corner of H0 carries as many nets and was cleared, so its cause
-   is not found; wider router regions (R90) cleared it no faster. The rest
+   is not found; wider router regions (R90) cleared it no faster, and a
+   fresh route of the 287 nets through it (P92) crowded it again (214
+   markers there after one repair pass), so it lacks room for what the
+   global route sends round it. The upper half banks stand 29 um taller
+   than the full banks, and the half port's nets from the channel east of
+   H1 turn round that corner; more room there in the floorplan, or the half
+   port's cells nearer the channel, is the next layout run's question. The rest
    are Metal5 shorts over the banks, where long crossings turn across
    their neighbours' tracks, and markers in the channels
    (`runs/resets.rst`, `runs/r89_markers_iter10.png`). F87 read R87's
