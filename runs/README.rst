@@ -1216,7 +1216,7 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not read
      - not read
      - 0
-     - 543 router markers after pass 12 (R85: 567); 260 of pass 10's 800 at H1's north-east corner
+     - 292 router markers after pass 14 (R36: 251; R85: 567 after pass 12); 260 of pass 10's 800 at H1's north-east corner
      - not read
      - `resets <resets.rst>`_
    * - R90
@@ -1247,5 +1247,15 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not read
      - 0
      - 985 router markers after the first repair pass, 214 of them at the corner
+     - not read
+     - `resets <resets.rst>`_
+   * - S93
+     - experiment, not committed (14 threads), from S80's floorplan
+     - macro placement with a 40 um passage above the upper half banks, then the flow; stopped in the global-route stage's first setup repair (GRT-0228, an edge usage underflow)
+     - -2.177 before repair, -0.922 after the slew and load repair (estimate)
+     - -355.5 before repair
+     - not read
+     - stopped
+     - not routed
      - not read
      - `resets <resets.rst>`_

@@ -377,16 +377,24 @@ the same costs from the same database:
 
 .. code-block:: text
 
-   pass       0-2      3      4      5      6      7      8      9     10     11     12
-   R89      3,941  3,306  2,824  2,492  2,125  2,030  1,556  1,175    800    662    543
-   minutes    1.1    7.9    5.8    5.4    7.1    4.7   10.4   10.5   18.6   16.6   43.8
-   R85 (pass 6 on)          3,061  2,636  1,628  1,212    778    696    567
+   pass       0-2      3      4      5      6      7      8      9     10     11     12     13     14
+   R89      3,941  3,306  2,824  2,492  2,125  2,030  1,556  1,175    800    662    543    414    292
+   minutes    1.1    7.9    5.8    5.4    7.1    4.7   10.4   10.5   18.6   16.6   43.8   32.5   34.3
+
+   pass         6      7      8      9     10     11     12     13     14
+   R85      3,061  2,636  1,628  1,212    778    696    567
+   R36      2,536  2,146  1,900  1,717  1,201    850    666    356    251
 
 The continued route behaves as the uninterrupted one: R89's three extra
 passes at the base costs (3 to 9 against R85's 6 to 9) brought it to
 R85's count by pass 10, where the costs rise, and it is slightly ahead
-after that. Its late passes are as slow as R85's: from pass 10 on, most of
-each pass runs in one thread while 13 cores wait.
+after that; from pass 13 it follows R36, the old RTL's route that ended
+with 9 markers after pass 20, about 15% behind. Its late passes are as slow
+as R85's: from pass 10 on, most of each pass runs in one thread while 13
+cores wait, 32 to 44 minutes a pass, so its last six passes (15 to 20) end
+after this session's landing. The stage then checks antennas, puts the fill
+back and writes ``5_2_route_cont.odb``; a stopped run leaves its last
+snapshot for ``FLOW_ROUTE_FROM``.
 
 Where the markers stay. After pass 10 (``runs/r89_markers_iter10.png``,
 drawn by ``flow/layout_image.py`` from the snapshot and the marker report of
@@ -434,7 +442,22 @@ north band's rows, or crosses the bank's top rows on Metal5, the only layer
 open over it; the same holds for H0's corner on the west, which clears.
 Whether the corner needs more room in the floorplan (the band's rows
 further from the half banks' tops) or less traffic (the half port's cells
-nearer the channel) is left for the next layout run; neither was tried.
+nearer the channel) is left for the next layout run.
+
+S93 (not committed; 14 threads on 13 cores beside R89) tried the first: the
+macro placement of S80 with a placement blockage 40 um tall over the upper
+half banks and their side halos (x 1,000.5 to 1,282.8 um, from their top at
+1,073.9 um), so that the band's rows start 40 um above them instead of about 22,
+and the flow from there. Counted from the same corner, 130 of the 287 nets
+through H1's window join the channel east of H1 to the band west of it
+(and 118 of 219 through a window of the same size at H0's corner, x 1,010
+to 1,060 um, the channel west of H0 to the band east of it), which is the traffic that the taller passage is for.
+Placement and the clock tree ran; the global-route stage stopped in its
+first setup repair with GRT-0228 (an edge whose usage read 65,535, an
+underflow, at global-route cell (189, 121), in the channel east of H1),
+after its repair of slew and load had taken setup from -2.177 to -0.922 ns.
+So the passage was not judged; the stop is the global router's, in an
+incremental route, and was not looked into further.
 
 Probe P91 (8 threads, not a flow run) took R89's pass-11 snapshot through
 the second part with no repair pass (``FLOW_ROUTE_FROM``,
