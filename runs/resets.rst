@@ -377,22 +377,26 @@ the same costs from the same database:
 
 .. code-block:: text
 
-   pass       0-2      3      4      5      6      7      8      9     10     11     12     13     14
-   R89      3,941  3,306  2,824  2,492  2,125  2,030  1,556  1,175    800    662    543    414    292
-   minutes    1.1    7.9    5.8    5.4    7.1    4.7   10.4   10.5   18.6   16.6   43.8   32.5   34.3
+   pass       0-2      3      4      5      6      7      8      9     10     11     12     13     14     15
+   R89      3,941  3,306  2,824  2,492  2,125  2,030  1,556  1,175    800    662    543    414    292    139
+   minutes    1.1    7.9    5.8    5.4    7.1    4.7   10.4   10.5   18.6   16.6   43.8   32.5   34.3   35.1
 
-   pass         6      7      8      9     10     11     12     13     14
+   pass         6      7      8      9     10     11     12     13     14     15     16     20
    R85      3,061  2,636  1,628  1,212    778    696    567
-   R36      2,536  2,146  1,900  1,717  1,201    850    666    356    251
+   R36      2,536  2,146  1,900  1,717  1,201    850    666    356    251    173     66      9
 
 The continued route behaves as the uninterrupted one: R89's three extra
 passes at the base costs (3 to 9 against R85's 6 to 9) brought it to
 R85's count by pass 10, where the costs rise, and it is slightly ahead
-after that; from pass 13 it follows R36, the old RTL's route that ended
-with 9 markers after pass 20, about 15% behind. Its late passes are as slow
-as R85's: from pass 10 on, most of each pass runs in one thread while 13
-cores wait, 32 to 44 minutes a pass, so its last six passes (15 to 20) end
-after this session's landing. The stage then checks antennas, puts the fill
+after that; it came within 15% of R36, the old RTL's route that ended with
+9 markers after pass 20, at passes 13 and 14, and passed it at pass 15 (139
+against 173). Its late passes are as slow as R85's: from pass 10 on, most
+of each pass runs in one thread while 13 cores wait, 32 to 44 minutes a
+pass, so its last five passes (16 to 20) end after this session's landing. After pass 15, 59 of its 139 markers lie in the channel between F4 and
+F1 at x 520 to 540 um, y 740 to 800 um, where the cells stand densest (cell
+area about equal to the area of each 20 um square there, and three times
+the block's mean count of cell pins), and the rest are single markers over
+the banks' Metal5 rows (F5 19, H0 16) and in the channels. The stage then checks antennas, puts the fill
 back and writes ``5_2_route_cont.odb``; a stopped run leaves its last
 snapshot for ``FLOW_ROUTE_FROM``.
 
@@ -406,14 +410,16 @@ half bank's read data and the half port's nets that run from the channel
 over the bank's top rows into the band. The same window held 251 of R85's
 778 markers after its pass 10, 520 of R87's 3,950 after pass 5 and 533 of
 R89's 2,492 after its pass 5: the passes between R87's pass 5 and R89's
-pass 5 did not touch it, and since then it has halved where the rest fell
-to a fifth; the rest of R89's markers are
+pass 5 did not touch it, and by pass 10 it had halved where the rest fell
+to a fifth. Passes 11 to 15, at the router's rising costs, then cleared it:
+after pass 15 none of R89's 139 markers lies in that window. After pass 10
+the rest of R89's markers were
 spread over the banks' Metal5 rows (F6 101, F5 61, H0 48, H3 42) and the
 channels. A count of the routed nets in 8 um squares (from a DEF of the
 pass-10 snapshot) finds 56 to 65 nets in each square at that corner; the
 mirrored corner of H0 (north-west, x 1000 to 1020 um) holds as many (58 to
 62; 262 markers after R87's pass 5, 29 after R89's pass 10), so the count
-alone does not explain it, and the corner's cause is not found. The VDD
+alone does not explain why H1's corner took five passes more. The VDD
 strap on TopMetal1 at x = 1,281 to 1,289 um, with its stack of vias down to
 each standard-cell row's rail, stands 18 um east of H1's pin edge
 (x = 1,262.8 um) there.
@@ -433,16 +439,17 @@ wires on their guides, then the repair passes from the router's pass 3):
 3,794, 1,335 and 1,124 markers after the counting passes and 985 after the
 first repair pass, 214 of them in the window (75 Metal2 shorts, 43 Metal5).
 So a fresh route of the corner's nets on their guides crowds the corner
-again: the corner is short of room for what the global route sends through
-it, not left in a bad state by the passes before. The upper half banks stand
+again at the early passes' costs; R89 cleared it only under the costs of
+passes 11 to 15. The corner is tight rather than short of room. The upper
+half banks stand
 29 um taller than the full banks at their top (1,073.9 against 1,044.5 um),
 so a net between the channel east of H1 and the half port's cells above
 the half banks either turns round H1's top corner, between the bank and the
 north band's rows, or crosses the bank's top rows on Metal5, the only layer
 open over it; the same holds for H0's corner on the west, which clears.
-Whether the corner needs more room in the floorplan (the band's rows
-further from the half banks' tops) or less traffic (the half port's cells
-nearer the channel) is left for the next layout run.
+More room in the floorplan (the band's rows further from the half banks'
+tops) or less traffic (the half port's cells nearer the channel) might let
+a route clear it sooner; neither has been judged.
 
 S93 (not committed; 14 threads on 13 cores beside R89) tried the first: the
 macro placement of S80 with a placement blockage 40 um tall over the upper
