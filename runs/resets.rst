@@ -395,8 +395,8 @@ of each pass runs in one thread while 13 cores wait, 32 to 44 minutes a
 pass, so its last five passes (16 to 20) end after this session's landing. After pass 15, 59 of its 139 markers lie in the channel between F4 and
 F1 at x 520 to 540 um, y 740 to 800 um, where the cells stand densest (cell
 area about equal to the area of each 20 um square there, and three times
-the block's mean count of cell pins), and the rest are single markers over
-the banks' Metal5 rows (F5 19, H0 16) and in the channels. The stage then checks antennas, puts the fill
+the block's mean count of cell pins), and the rest lie over the banks'
+Metal5 rows (F5 19, H0 16) and in the channels. The stage then checks antennas, puts the fill
 back and writes ``5_2_route_cont.odb``; a stopped run leaves its last
 snapshot for ``FLOW_ROUTE_FROM``.
 
