@@ -118,7 +118,7 @@ as such (see Open, item 8).
 | memory BIST through the ring on the final netlist | pass, and a planted stuck bit read as fail with bank and address | 96 of 96 checks: two passing runs, stuck bits in F5 and Q1 diagnosed (zero-delay cells, kit SRAM models) | `tests/run_bist_ring.sh` on run E56's final database |
 | hand-off views agree with the block | pins, timing within 5% or 20 ps, every net annotated | E56: abstract's 1,259 pins as in the database; 472 functional and 136 shift Liberty values at each of three corners within tolerance of flat timing; every net annotated in each corner's SPEF (289 driver pins with no net, the tree's dummy loads, are not nets) | `make handoff handoff-check` on run E56's final database |
 | reconstruction bus's full-period hop | met at the slow corner | +4.044 ns worst over 258 endpoints, +5.345 ns mean (flow's view; +4.317 ns estimated at global routing) | `make flow-recon-hop STAGE=final`, run R20 |
-| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 16 minutes at 373c34e beside two detailed routes, 14 minutes on an idle machine at 5f7e062 (25 and 29 minutes on two cores beside a detailed route at fe2ad59 and 0ba8ac2) | `.ci/run` at commits 373c34e, 5f7e062, fe2ad59 and 0ba8ac2 |
+| CI | about 20 minutes | 8 steps pass in a clean clone with an empty HOME, 20 minutes at fd7cfe8 beside a detailed route, 16 minutes at 373c34e beside two, 14 minutes on an idle machine at 5f7e062 (25 and 29 minutes on two cores beside a detailed route at fe2ad59 and 0ba8ac2) | `.ci/run` at commits fd7cfe8, 373c34e, 5f7e062, fe2ad59 and 0ba8ac2 |
 
 The draw changed with the RTL of 92c4dc4. Survivor 91 makes a port's
 first-column check always pass, which no legal sequence can see because
@@ -376,8 +376,9 @@ closure work:
    96 of 96, hand-off views with their check).
 9. CI takes 11 to 27 minutes in a clean clone on 14 cores (16 at ff88226),
    and 25 to 29 minutes on two cores beside a detailed route (fe2ad59,
-   0ba8ac2: 8 of 8); 14 minutes at 5f7e062, and 16 minutes at 373c34e
-   (8 of 8) beside R89 and R90, after which only documents changed.
+   0ba8ac2: 8 of 8); 14 minutes at 5f7e062, 16 minutes at 373c34e
+   (8 of 8) beside R89 and R90, and 20 minutes at fd7cfe8 (8 of 8) beside
+   R89, after which only this file changed.
    Every check that CI made stays in it.
 10. Fixed. The bench does not reach inside the block, so sign-off's
     `design` check passes, with `bench` 17 of 17, coverage 98.5% and
