@@ -1216,7 +1216,7 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not read
      - not read
      - 0
-     - 139 router markers after pass 15 (R36: 173; R85: 567 after pass 12); 260 of pass 10's 800 at H1's north-east corner, none of pass 15's
+     - 93 router markers after pass 16 (R36: 66; R85: 567 after pass 12); 260 of pass 10's 800 at H1's north-east corner, none of pass 15's 139
      - not read
      - `resets <resets.rst>`_
    * - R90

@@ -377,9 +377,9 @@ the same costs from the same database:
 
 .. code-block:: text
 
-   pass       0-2      3      4      5      6      7      8      9     10     11     12     13     14     15
-   R89      3,941  3,306  2,824  2,492  2,125  2,030  1,556  1,175    800    662    543    414    292    139
-   minutes    1.1    7.9    5.8    5.4    7.1    4.7   10.4   10.5   18.6   16.6   43.8   32.5   34.3   35.1
+   pass       0-2      3      4      5      6      7      8      9     10     11     12     13     14     15     16
+   R89      3,941  3,306  2,824  2,492  2,125  2,030  1,556  1,175    800    662    543    414    292    139     93
+   minutes    1.1    7.9    5.8    5.4    7.1    4.7   10.4   10.5   18.6   16.6   43.8   32.5   34.3   35.1   31.5
 
    pass         6      7      8      9     10     11     12     13     14     15     16     20
    R85      3,061  2,636  1,628  1,212    778    696    567
@@ -390,9 +390,10 @@ passes at the base costs (3 to 9 against R85's 6 to 9) brought it to
 R85's count by pass 10, where the costs rise, and it is slightly ahead
 after that; it came within 15% of R36, the old RTL's route that ended with
 9 markers after pass 20, at passes 13 and 14, and passed it at pass 15 (139
-against 173). Its late passes are as slow as R85's: from pass 10 on, most
-of each pass runs in one thread while 13 cores wait, 32 to 44 minutes a
-pass, so its last five passes (16 to 20) end after this session's landing. After pass 15, 59 of its 139 markers lie in the channel between F4 and
+against 173), with 93 after pass 16 (R36 66). Its late passes are as slow
+as R85's: from pass 10 on, most of each pass runs in one thread while 13
+cores wait, 32 to 44 minutes a pass, so its last four passes (17 to 20) end
+after this session's landing. After pass 15, 59 of its 139 markers lie in the channel between F4 and
 F1 at x 520 to 540 um, y 740 to 800 um, where the cells stand densest (cell
 area about equal to the area of each 20 um square there, and three times
 the block's mean count of cell pins), and the rest lie over the banks'
