@@ -378,7 +378,7 @@ closure work:
    and 25 to 29 minutes on two cores beside a detailed route (fe2ad59,
    0ba8ac2: 8 of 8); 14 minutes at 5f7e062, 16 minutes at 373c34e
    (8 of 8) beside R89 and R90, and 20 minutes at fd7cfe8 (8 of 8) beside
-   R89, after which only this file changed.
+   R89, after which only documents changed.
    Every check that CI made stays in it.
 10. Fixed. The bench does not reach inside the block, so sign-off's
     `design` check passes, with `bench` 17 of 17, coverage 98.5% and
