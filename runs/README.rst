@@ -1211,12 +1211,12 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - `resets <resets.rst>`_
    * - R89
      - bc6338c (14 threads), on R87
-     - ``make route``: the second route stage on R87's database, a database after every pass; running at landing
+     - ``make route``: the second route stage on R87's database, a database after every pass; all 21 passes (4 h 46 min), database written
      - not read
      - not read
      - not read
      - 0
-     - 93 router markers after pass 16 (R36: 66; R85: 567 after pass 12); 260 of pass 10's 800 at H1's north-east corner, none of pass 15's 139
+     - 22 router markers after pass 20 (R36: 9), 113 antenna nets; 260 of pass 10's 800 at H1's north-east corner, none of pass 15's 139
      - not read
      - `resets <resets.rst>`_
    * - R90

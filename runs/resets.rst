@@ -377,9 +377,9 @@ the same costs from the same database:
 
 .. code-block:: text
 
-   pass       0-2      3      4      5      6      7      8      9     10     11     12     13     14     15     16
-   R89      3,941  3,306  2,824  2,492  2,125  2,030  1,556  1,175    800    662    543    414    292    139     93
-   minutes    1.1    7.9    5.8    5.4    7.1    4.7   10.4   10.5   18.6   16.6   43.8   32.5   34.3   35.1   31.5
+   pass       0-2      3      4      5      6      7      8      9     10     11     12     13     14     15     16     17     18     19     20
+   R89      3,941  3,306  2,824  2,492  2,125  2,030  1,556  1,175    800    662    543    414    292    139     93    260     31     23     22
+   minutes    1.1    7.9    5.8    5.4    7.1    4.7   10.4   10.5   18.6   16.6   43.8   32.5   34.3   35.1   31.5    7.3   10.6    0.2    0.1
 
    pass         6      7      8      9     10     11     12     13     14     15     16     20
    R85      3,061  2,636  1,628  1,212    778    696    567
@@ -390,10 +390,20 @@ passes at the base costs (3 to 9 against R85's 6 to 9) brought it to
 R85's count by pass 10, where the costs rise, and it is slightly ahead
 after that; it came within 15% of R36, the old RTL's route that ended with
 9 markers after pass 20, at passes 13 and 14, and passed it at pass 15 (139
-against 173), with 93 after pass 16 (R36 66). Its late passes are as slow
-as R85's: from pass 10 on, most of each pass runs in one thread while 13
-cores wait, 32 to 44 minutes a pass, so its last four passes (17 to 20) end
-after this session's landing. After pass 15, 59 of its 139 markers lie in the channel between F4 and
+against 173), with 93 after pass 16 (R36 66). From pass 10 to 16 most of
+each pass ran in one thread while 13 cores waited, 17 to 44 minutes a pass.
+Pass 17, the router's rip-up of every net in each region, raised the count
+to 260 in 7 minutes, pass 18 brought it to 31, and passes 19 and 20 (the
+router's passes over regions round the markers) to 23 and 22. The stage
+ended after 4 h 46 min (17,147 s) with 22 markers (13 Metal2 shorts, 6
+Metal3, 2 Metal5, 1 Metal4; 18 of them with a supply net, scattered over
+the channels and the band), counted 113 antenna nets, put the fill back
+and wrote ``5_2_route_cont.odb``: the first route of the current RTL that
+ended its passes. R36 ended with 9. ``make final`` (the three ECO rounds and the final stage, 14
+threads, run F94) started on it straight after; its first round's repair
+read setup -1.956 ns before and -0.320 ns after (its estimate), +0.080 ns
+with the touched nets (3,451) on their global routes, and its detailed
+route was running at landing. After pass 15, 59 of its 139 markers lie in the channel between F4 and
 F1 at x 520 to 540 um, y 740 to 800 um, where the cells stand densest (cell
 area about equal to the area of each 20 um square there, and three times
 the block's mean count of cell pins), and the rest lie over the banks'

@@ -40,10 +40,10 @@ router writes its database only after its last pass. The route stage now
 runs in two parts (commit bc6338c): six passes, then a route on from their
 database in the router's incremental mode that writes a database after
 every pass, so a route can go on across sessions. Its run R89, on the
-six-pass route R87, had 93 markers after pass 16 (R85: 567 after pass
-12; R36, the old RTL's route, 66 after pass 16 and 9 after pass 20), and
-was still running at landing: no converged route of the current RTL exists
-yet.
+six-pass route R87, ended all its passes with 22 markers (R36, the old
+RTL's route, ended with 9), the first finished detailed route of the
+current RTL; the ECO rounds, which clear the last markers, had started on
+it at landing, and no sign-off run has read them.
 R87 was read by sign-off without the ECO stage (F87): clocks, IR drop,
 power, crossings, gate-level simulation, equivalence and the RTL match pass
 on the mended RTL; routing, LVS, antennas, setup (-1.968 ns), recovery
@@ -107,7 +107,7 @@ as such (see Open, item 8).
 | hold buffers | under 10% of cell area | 1,731 buffers, 26,556 um², 3.15% of 842,375 um² (F36: 1,695, 3.14%) | `flow/check_hold_area.tcl`, run E56 |
 | global route | no overflow | G35c: 0 overflows in every route that stands (the last incremental route stopped on 4 and every net was routed again), 36 bank rows with 64 crossings in excess (G35b: 7 and 9; G33 before the pad-row change: 71 and 158), setup -0.055 ns and 218 antenna nets at the end (estimated); G31b: 0 overflows in every route, the incremental ones after repair and diodes included, with the supply pad rows and TopMetal1 closed over the banks (G32 on the 8-thread placement: overflow left after the diodes) | runs G35b and G35c, commit 8b50fa6; run G31b, commit 613f3aa |
 | timing after global routing and repair | met | setup +0.003 ns, hold +0.140 ns slow and +0.050 ns fast, estimated; 394 antenna diodes, then 8 antenna nets after the second repair | run G31b, commit 613f3aa |
-| detailed route | no violation | none at sign-off on E56 (routing rules, shorts, opens and LVS clean; the router's last route, E56's, ended with 0 markers after pass 11 and 0 after its antenna diodes); F36 (R36 without the ECO stage): 9 routing violations, 5 shorts, 3 LVS shorts; R36, the flow's own route of G35c, 9 router markers after 21 passes (R20: 4,279 at sign-off). Current RTL: R85, the route of G80 with its bank rows balanced, 567 markers after pass 12, stopped (no database); R89, the route's second part on R87's six passes, 93 after pass 16, running at landing | sign-off `routing` and `lvs`, run E56; runs F36, R36 (commit 8b50fa6) and R20; runs R85 (commit 0ba8ac2) and R89 (commit bc6338c) |
+| detailed route | no violation | none at sign-off on E56 (routing rules, shorts, opens and LVS clean; the router's last route, E56's, ended with 0 markers after pass 11 and 0 after its antenna diodes); F36 (R36 without the ECO stage): 9 routing violations, 5 shorts, 3 LVS shorts; R36, the flow's own route of G35c, 9 router markers after 21 passes (R20: 4,279 at sign-off). Current RTL: R85, the route of G80 with its bank rows balanced, 567 markers after pass 12, stopped (no database); R89, the route's second part on R87's six passes, 22 markers after pass 20 (R36: 9), 113 antenna nets | sign-off `routing` and `lvs`, run E56; runs F36, R36 (commit 8b50fa6) and R20; runs R85 (commit 0ba8ac2) and R89 (commit bc6338c) |
 | utilization, routed | reported | 64.2% (842,375 um² of cells with 1,042,375 um² of macros in 2,936,937 um²) | `flow/check_utilization.tcl`, run E56 |
 | static IR drop, full-toggle shift | under 2% at 1.25 times the power | 1.033% on VDD and 1.200% on VSS at its own power (331 mW), 1.29% and 1.50% at 1.25 times (worst VSS node at 922.6, 820.3 um) | `make flow-shift-ir`, run E56 (maps `runs/ir_shift_vdd_e56.png`, `runs/ir_shift_vss_e56.png`); F36: 1.042% and 1.100% |
 | static IR drop, workload | under 1.6% at workload power | 0.382% on VDD, 0.414% on VSS at 193.5 mW (0.48% and 0.52% at 1.25 times) | sign-off `ir` and `power`, run E56 |
@@ -218,9 +218,11 @@ closure work:
    after 12, against R85's 778, 696 and 567) and then came within 15% of
    R36 (414 and 292 after passes 13 and 14, R36 356 and 251) and passed
    it (139 after pass 15, R36 173; 93 after pass 16, R36 66), at 17 to 44
-   minutes a pass, and was still running at landing,
-   so no converged route of the current RTL exists, and the ECO rounds have
-   not run on one. A third of pass 10's markers (260 of 800) lie at the
+   minutes a pass, and ended its 21 passes with 22 markers (4 h 46 min for
+   the second part; 18 of them shorts with a supply net), 113 antenna nets
+   and a database, `5_2_route_cont.odb`. The ECO rounds, whose detailed
+   routes clear the last markers (E50 to E56 on R36's 9), had started on
+   it at landing; no sign-off run has read them. A third of pass 10's markers (260 of 800) lie at the
    north-east corner of the half bank H1, where the bank's top edge meets
    the channel and the north band; the same window held 520 of R87's
    markers and 251 of R85's after pass 10, and R89 cleared it only in
@@ -367,9 +369,9 @@ closure work:
    (synthesis to placement 12, the tree 4, global routing 17); its detailed
    routes (R80 and, with the bank rows balanced at 0ba8ac2, R85) were
    stopped (item 1), and its two-part route at bc6338c (R87, then R89)
-   had not converged at landing, so it did not reach the ECO rounds. The
-   second part's snapshots (`build/flow/5_2_route_passes/`) carry the
-   route over to the next session (`FLOW_ROUTE_FROM`). On E56,
+   ended with 22 markers; the ECO rounds had started on it at landing.
+   The second part's snapshots (`build/flow/5_2_route_passes/`) let a
+   stopped route go on in a later session (`FLOW_ROUTE_FROM`). On E56,
    of the earlier RTL,
    the own checks were run one by one as `make signoff` runs them, and all
    passed (scan shift 70 of 70, four-state 38 of 38, BIST through the ring
