@@ -1259,3 +1259,13 @@ standard-cell area without macros. Runs up to G5 used the first floorplan
      - not routed
      - not read
      - `resets <resets.rst>`_
+   * - F94
+     - c1c85c6 (14 threads), on R89
+     - ``make final``: the first ECO round's repair and detailed route; running at landing
+     - -1.956 before repair; -0.320 after (estimate), +0.080 with touched nets on their global routes
+     - -508.4; -8.88 after
+     - -0.256 (slow) on the global routes
+     - 0
+     - 549 router markers after the ECO route's pass 9; after pass 5, 531 of 645 Metal5 shorts over the banks
+     - not read
+     - `resets <resets.rst>`_

@@ -402,8 +402,17 @@ and wrote ``5_2_route_cont.odb``: the first route of the current RTL that
 ended its passes. R36 ended with 9. ``make final`` (the three ECO rounds and the final stage, 14
 threads, run F94) started on it straight after; its first round's repair
 read setup -1.956 ns before and -0.320 ns after (its estimate), +0.080 ns
-with the touched nets (3,451) on their global routes, and its detailed
-route was running at landing. After pass 15, 59 of its 139 markers lie in the channel between F4 and
+with the touched nets (3,451) on their global routes. Its detailed route
+counted 29,044, 5,962 and 5,483 markers in its three counting passes and
+then 1,382, 700, 645, 600, 577, 558 and 549 after passes 3 to 9, slowing
+as R89 did, and was running at landing. After pass 5, 573 of its 645
+markers are Metal5 shorts, 531 of them over the upright banks (H1 159, H0
+101, F5 62, F0 45, F1 39, F6 39) and none at H1's corner: the touched
+nets' new crossings over the banks. The ECO stage routes the touched nets
+globally on the kept wires and does not balance the bank rows as the route
+stage does before its detailed route (``flow/balance_bank_rows.py``), so its
+rows over the banks were not counted; that is the next thing to look at in
+the stage. After pass 15, 59 of its 139 markers lie in the channel between F4 and
 F1 at x 520 to 540 um, y 740 to 800 um, where the cells stand densest (cell
 area about equal to the area of each 20 um square there, and three times
 the block's mean count of cell pins), and the rest lie over the banks'

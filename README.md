@@ -221,8 +221,13 @@ closure work:
    minutes a pass, and ended its 21 passes with 22 markers (4 h 46 min for
    the second part; 18 of them shorts with a supply net), 113 antenna nets
    and a database, `5_2_route_cont.odb`. The ECO rounds, whose detailed
-   routes clear the last markers (E50 to E56 on R36's 9), had started on
-   it at landing; no sign-off run has read them. A third of pass 10's markers (260 of 800) lie at the
+   routes cleared the last markers on R36's route (E50 to E56), started on
+   it (F94); the first round's detailed route stood at 549 markers after
+   pass 9 at landing, most of them Metal5 shorts over the banks from the
+   touched nets' new crossings, since the ECO stage's global route of the
+   touched nets does not balance the bank rows as the route stage does.
+   No sign-off run has read the current RTL's routed block with the ECO
+   stage. A third of pass 10's markers (260 of 800) lie at the
    north-east corner of the half bank H1, where the bank's top edge meets
    the channel and the north band; the same window held 520 of R87's
    markers and 251 of R85's after pass 10, and R89 cleared it only in
